@@ -1,0 +1,225 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Findings R1 to
+R11 come from that review. A second review of the same kind followed once
+the pipeline, the resets and the gating were worked out cycle by cycle, and
+gave S1 to S6. Every finding was fixed in the plan, and the fixes are part
+of the specification and the Duckweed-RS interface. Later work that changes
+the architecture is reviewed in the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - With the tag compare in the select cycle (tag fan-out to 48
+       comparators, 9-bit compare, 16-way OR, ready, eligible, age matrix
+       over 24, read) the path came to about 1,270 ps at SS in RVT, some
+       300 ps over the period. All-LVT left a few picoseconds.
+     - serious
+     - The compare moves into the broadcast cycle and writes registered
+       ready bits and masks. Select is ready bits, age matrix and read.
+       ``wake_`` is registered at the east edge first.
+     - placed timing of ``rs_tile`` at SS with scan, gates, OCV and
+       uncertainty, then sign-off timing
+     - to be run
+   * - R2
+     - The fill bus, the broadcasts and the allocation buses of four tiles
+       came to some 1,850 wires beside the crossbar. On M4 and M6 alone the
+       spine was near 65 um, and with 1:2.5 tiles the die aspect was near
+       1.3.
+     - serious
+     - The allocation buses are counted. ``disp_`` and ``credit_`` sit over
+       the middle columns. A cell-free band lets M2 carry the fill bus, so
+       the spine is near 45 um. Tiles are 1:2.2 and the aspect is held at
+       most 1.2.
+     - floorplan check in CI, global route of the top without overflow
+     - to be run
+   * - R3
+     - An ``stq_`` event arriving at 530 ps reached the root gate enable
+       near 745 ps, while the root gate, which sees the clock about 340 ps
+       early, needed it by about 635 ps. ``disp_`` missed by about 30 ps.
+     - serious
+     - Every event port is registered on an ungated branch first. Root and
+       tile enables use registered valids only. Port payload registers are
+       gated locally by their own valid.
+     - gating checks in placed and signed-off timing at SS, both levels
+     - to be run
+   * - R4
+     - Random ``wake_`` traffic in the idle run changed the wakeup
+       registers every cycle and kept every gate open by the plan's enable
+       rule. Idle came near 47% of full load against 15%, and partial load
+       near 55% against 40%.
+     - serious
+     - Root and tile gates open only for a valid entry, a micro-op in
+       transit or a pending flush, and in reset (S5). External events never
+       open them. An empty tile holds its broadcast inputs at zero. The
+       hold of the ``wake_`` registers was replaced by S1.
+     - power-ratio script on the routed netlists of both levels with
+       ``test=workload``, ``test=idle`` and ``test=partial``
+     - to be run
+   * - R5
+     - With VDD and VSS alternating on a 50 um grid, the bumps of one rail
+       are 100 um apart. A grid fed at one point for each bump had read
+       2.7% on this kit at 1.6 W/mm2 with denser bumps, above the top's
+       share of 1.9% at the time.
+     - serious
+     - M8 and M9 straps run through every bump row and column, and
+       sign-off feeds each bump over its 16 um pad. The split becomes 0.3%
+       for the tile and 2.1% for the top, 2.4% at full load and 3% at 1.25
+       times.
+     - sign-off IR at both levels with the bump sources
+     - to be run
+   * - R6
+     - Load L granted in t, cancel applied five cycles later in the plan. A
+       dependent D granted the cycle before broadcast with L's bit in its
+       last place, the bit was dropped, and D's dependent E issued with no
+       bit that the cancel matched. A 32-bit mask lost the bit a cycle
+       earlier still.
+     - serious
+     - The mask keeps a bit through the apply cycle. In that cycle the
+       cancel also removes eligibility, the ``grant_`` and ``issue_``
+       valids and every capture of a broadcast holding the bit. A pipe
+       reports a cancel for every load it drops. S2 moved the apply cycle
+       and set the encodings.
+     - pipeline model with the chain L, D, E across tiles, ``test=cancel``
+     - to be run
+   * - R7
+     - At ``DEPTH`` 30 and above the full-load run holds 8 ``DEPTH`` + 16
+       live micro-ops, at least half of 512, and a flush with 9-bit tags
+       keeps a younger micro-op or removes an older one.
+     - serious
+     - Age tags are 10 bits, and the testbench asserts that fewer than 512
+       memory micro-ops are live.
+     - ``test=flush`` at the largest span the chosen ``DEPTH`` allows, the
+       assertion in every run
+     - to be run
+   * - R8
+     - A flush arrived with two slots for queue 2, both were removed in
+       transit without a credit, and after eight such flushes rename could
+       not send to queue 2 again.
+     - serious
+     - A flush removes only micro-ops dispatched in earlier cycles. Its own
+       slots are kept and numbered from the flush age. A credit returns for
+       every removed micro-op, and a removed load sends no ``grant_``
+       wakeup.
+     - message model, ``test=flush``, credit balance at the end of every
+       run
+     - to be run
+   * - R9
+     - Two synchronizers on one asynchronous deassertion released rename a
+       cycle after the block, and the start-up credits arrived while rename
+       was still in reset.
+     - serious
+     - Both resets are synchronous to their clocks at the ports, so rename
+       and the block leave reset on the same edge. The credits follow the
+       internal reset pipeline and appear in cycle 4.
+     - ``test=reset_core`` with a dispatch in the first cycle slots are
+       taken, credit balance
+     - to be run
+   * - R10
+     - A write in the first cycle after a fabric reset met a slave still
+       held by its synchronizer and was lost. A counter write caught by a
+       core reset completed after the slave had answered ERROR, and the
+       late acknowledge ended the next read with stale data.
+     - serious
+     - Bus-facing flops are reset by ``fabric_rst_n`` directly. Any
+       transfer that meets the core reset ends with ERROR. A new request
+       waits for the acknowledge to fall, and the core side acts only
+       after it has seen the request low. S4 set the core reset crossing.
+     - ``test=reset_fabric``, ``test=reset_core``, ``test=ahb``, sign-off
+       clock-domain crossing check
+     - to be run
+   * - R11
+     - Three micro-ops to one queue in a cycle, or a dispatch without a
+       credit, dropped a micro-op or overwrote an entry without a trace.
+     - minor
+     - The surplus micro-op is dropped without touching a valid entry, its
+       credit is returned, and the queue's sticky bit in ``STATUS`` is set.
+     - ``test=breach`` reading ``STATUS`` over AHB, the assertion that it
+       stays clear in every other run
+     - to be run
+   * - S1
+     - The ``wake_`` registers were held while the block was empty. A
+       ``wake_`` in the cycle in which its dependent was dispatched into an
+       empty block was lost, and the dependent waited for a wakeup that
+       never came again.
+     - serious
+     - The ``wake_`` registers capture every cycle, tags gated by their
+       own valid. Toggling is suppressed after them, by ``block_active`` in
+       the top and ``busy | alloc0_valid`` in each tile, and a micro-op in
+       transit counts as activity.
+     - ``test=random`` (both seeds), ``test=idle`` for the power ratio
+     - to be run
+   * - S2
+     - The cancel passes the east-edge register and the tile register, so
+       it is applied six cycles after the grant. With five ages in the mask
+       a load's bit was gone a cycle before its cancel, and its dependents
+       escaped.
+     - serious
+     - The logical mask has ages 1 to 6. Stored masks hold ages 2 to 6 (40
+       bits) and broadcasts ages 3 to 6 (32 bits) with the own bit implied.
+     - pipeline model, which also checks that stored age-1 and broadcast
+       age-2 bits never occur, ``test=cancel``
+     - to be run
+   * - S3
+     - A store removed by a flush never resolves or retires, so its table
+       entry stayed pending. A later load naming that pointer, which the
+       predictor can still hold, waited for an event that never came.
+     - serious
+     - The table keeps each store's age. A flush clears pending for every
+       removed store before the loads of the flush's group and later look
+       up.
+     - ``test=barrier``, ``test=flush``, message model
+     - to be run
+   * - S4
+     - Used directly, the core reset changed the slave's state between
+       fabric clock edges, since its assertion is asynchronous. A reset of
+       the core's read-data holding register could change the data of a
+       read that the fabric side was completing.
+     - serious
+     - The synchronizer with asynchronous clear is followed by two plain
+       ``fabric_clk`` flops, and the slave reads only the last. The
+       holding register has no reset.
+     - ``test=reset_core`` during AHB reads and writes, sign-off
+       clock-domain crossing check
+     - to be run
+   * - S5
+     - Root and tile gates opened only for valid entries, micro-ops in
+       transit or a flush. After power-up, or a reset of an idle block,
+       they stayed closed, and the gated registers never took their
+       synchronous reset.
+     - serious
+     - Both gates are forced open from reset assertion until the last
+       reset stage has released, by reset flops on branches that the gates
+       do not stop.
+     - ``test=reset_core`` from idle and busy, the four-state simulation
+       after reset
+     - to be run
+   * - S6
+     - With the fill stages on the core reset, a core reset of the block
+       alone dropped the beats that the load-store unit was sending through
+       it.
+     - serious
+     - The fill stages have no reset, valid included. A beat in the first
+       cycle after a core reset passes normally. The load-store unit holds
+       its valid low in its own reset.
+     - ``test=reset_core`` with beats during and right after reset, the
+       four-state simulation
+     - to be run
+
+Two points were noted without change.
+
+* Dispatch to earliest issue is three cycles, against a limit of six, and
+  the credit loop of about five cycles sustains one issue per pipe per cycle
+  at ``DEPTH`` 16.
+* By one count, ``DEPTH`` 24 comes near 32,000 cells a tile, so the sizing
+  rule may choose a smaller ``DEPTH``. The first synthesis settles it.

@@ -1,0 +1,1234 @@
+Duckweed-RS specification
+=========================
+
+Duckweed-RS holds the eight memory reservation stations of the core. It is
+built on ASAP7 for a 937.5 MHz core clock as two levels. The queue tile
+``rs_tile`` is hardened once and placed eight times as ``u_tile0`` to
+``u_tile7``. Tile N is queue N and feeds pipe N. The top ``duckweed_rs``
+holds everything else: the port registers, the steering crossbar, age-tag
+allocation, the store-status table, the wakeup and cancel fan-out, credit
+return, the performance counters, the AHB-Lite slave and the two stages of
+the L2 fill bus. There are no macros other than the tiles.
+
+Every port and register of the block, and the cycle at which each event
+takes effect at the ports, is given in the Duckweed-RS interface, and its
+tables are not repeated here. Figures marked as estimates rest on the ASAP7
+Liberty and LEF data and on hand counts. They are replaced by the first
+synthesis and placement, as listed at the end.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - unit
+     - level
+     - content
+   * - entry array
+     - tile
+     - ``DEPTH`` entries. Payload of 84 bits (``uop`` 40, load, store,
+       dest valid, dest tag 8, two source tags 16, store pointer 7, age
+       10) behind one clock gate per entry. State of 85 bits on the tile
+       clock (valid, issued, two ready bits, barrier valid, two 40-bit
+       stored masks).
+   * - age matrix
+     - tile
+     - ``older[j][i]`` for every ordered pair, ``DEPTH`` x (``DEPTH`` - 1)
+       bits, written on allocation
+   * - wakeup comparators
+     - tile
+     - each source of each entry and of the two allocating micro-ops
+       against the 16 broadcasts of the cycle, with mask capture and the
+       cancel kill check
+   * - select
+     - tile
+     - eligibility, age-matrix select, one-hot grant, ``DEPTH``-to-1
+       AND-OR read
+   * - issue and grant registers
+     - tile
+     - 117 bits for ``issue_``, 41 bits for ``grant_``
+   * - tile control
+     - tile
+     - cancel register (8 bits), reset flop, tile gate, free and drop
+       counts, ``busy``
+   * - port registers
+     - top
+     - dispatch register (8 slots of 81 bits, flush valid and 10-bit age),
+       ``wake_`` register (8 lanes of 9 bits), cancel register (8),
+       ``stq_`` register (6 events of 8 bits), credit register (8 x 6)
+   * - steering crossbar
+     - top
+     - for each tile the first two valid slots in slot order that name it
+   * - age-tag allocation
+     - top
+     - 10-bit counter, advanced by the number of valid slots
+   * - store-status table
+     - top
+     - 64 entries of wrap bit, pending bit and 10-bit age
+   * - wakeup and cancel fan-out
+     - top
+     - tile grants to every tile, ``wake_`` lanes behind ``block_active``,
+       cancel and ``stq_`` events to every tile
+   * - reset stages and root gate
+     - top
+     - ``reset_q1`` to ``reset_q4`` on the ungated branch, and the root
+       clock gate of the tiles
+   * - performance counters
+     - top
+     - 16 counters of 48 bits on ``core_clk``
+   * - AHB-Lite slave
+     - top
+     - bus-facing registers on ``fabric_clk``, request and acknowledge
+       handshake, core-side register access
+   * - fill bus
+     - top
+     - two stages of valid and 552 data bits, data behind 8 clock gates
+       of at most 69 bits each
+
+Every clock gate is an instance of ``clock_gate`` around the kit's
+``ICGx1_ASAP7_75t_R``. Every synchronizer is a ``sync_bit`` or the single
+``sync_reset``.
+
+Queue depth
+-----------
+
+``DEPTH`` is 24 planned. The first synthesis sets it within 16 to 32, to
+the value that brings the tile nearest 23,000 cells. The wakeup comparators
+grow as (2 ``DEPTH`` + 4) sources x 16 lanes x 8 bits, so they carry most
+of the change. The first synthesis has not been run yet, and ``DEPTH``
+stays at 24 until it has.
+
+Pipeline
+--------
+
+The block sustains one issue per pipe per cycle on a dependence-free
+stream. Dispatch to earliest issue is three cycles and the wakeup loop is
+two. The table follows one load L from dispatch. L is dispatched in cycle d
+and granted in cycle t = d + 2 at the earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - event
+   * - d
+     - L on ``disp_``, captured by the dispatch register at the end of d
+   * - d+1
+     - age tag, barrier lookup and steering in the top. The crossbar
+       drives the tile's allocation port, the allocating sources compare
+       with the broadcasts of d+1, and the entry is written at the end of
+       d+1.
+   * - t
+     - L is selected, granted and read into the issue and grant registers
+   * - t+1
+     - L on ``issue_`` and on its tile's ``grant_``. Every tile compares
+       the broadcast with every source and writes ready bits and masks at
+       the end of t+1.
+   * - t+2
+     - a dependent D can be granted
+   * - t+3
+     - D on ``issue_``, two cycles after L
+   * - t+4
+     - ``cancel_pipe`` for L at the port if L missed (L issued in t+1)
+   * - t+5
+     - cancel in the east-edge register
+   * - t+6
+     - cancel in each tile's register, which is the apply cycle. L's bit
+       is at age 6.
+   * - t+7
+     - L's bit is gone. An entry whose only bit was L's leaves at the
+       end of t+7.
+
+Allocation
+~~~~~~~~~~
+
+The crossbar gives each tile the first two valid slots in slot order that
+name it, on ``alloc0_`` and ``alloc1_``. ``alloc1_valid`` implies
+``alloc0_valid``. The tile writes port 0 into its lowest free entry and
+port 1 into the next, where free means not valid at the start of the cycle.
+A port without a free entry is dropped, port 1 first, and counted on
+``drop_count``. The new entries are written into the age matrix as younger
+than every valid entry, and port 0 as older than port 1.
+
+The top sends the final barrier bit, after its table lookup, and the age
+tag. A source is ready in its entry if rename sent it ready or if a
+broadcast of cycle d+1 matches it. A micro-op in the dispatch register is
+in transit, and it counts as activity for the isolation of the wakeup
+inputs (see Clock gating).
+
+Wakeup
+~~~~~~
+
+A tile sees 16 broadcasts each cycle, the grants of the eight tiles
+(``bcast_``) and the eight registered ``wake_`` lanes (``ext_``). The tag
+compare sits in the broadcast cycle. Each source compares its 8-bit tag
+with all 16, and a match sets the ready bit and captures the mask at the
+end of that cycle. Select then reads only registered ready bits, so no tag
+compare is on the select path.
+
+A match always captures. The source's ready bit and mask are overwritten by
+the union of the matching broadcasts, unless the cancel kill check removes
+them. A source that matches a ``wake_`` lane ends ready with an empty mask,
+whatever else matches, because ``wake_`` is not speculative.
+
+Select and grant
+~~~~~~~~~~~~~~~~
+
+An entry is eligible when it is valid, not issued, both sources are ready,
+its barrier is clear, and no cancel applied in the cycle touches its
+sources. The age matrix picks the oldest eligible entry, and the one-hot
+grant reads it through an AND-OR mux into the issue register. A granted
+load with ``dest_valid`` also loads the grant register with its tag and
+mask. The flush removal, a 10-bit circular compare of each entry's age with
+``flush_age``, gates only the valid bits of the two registers after select.
+
+Shadow masks
+~~~~~~~~~~~~
+
+The logical mask of a source has one bit (k, q) for each pipe q = 0..7 and
+each age k = 1..6, 48 bits in all. Age k in cycle c means that the load was
+granted on pipe q in cycle c - k. Ages 1 to 6 cover the grant cycle up to
+the apply cycle of the load's cancel.
+
+Two encodings are stored and sent.
+
+* A stored source mask holds ages 2 to 6 in 40 bits, bit 8(k-2)+q.
+* A broadcast mask, ``grant_mask`` and ``issue_mask`` hold ages 3 to 6 in
+  32 bits, bit 8(k-3)+q. A broadcast from tile N also carries bit (1, N),
+  the granted load itself, which is implied by the lane and never sent as
+  a wire.
+
+Capture of broadcast j at the end of cycle c into a mask valid in c+1 sets
+stored age 2 of pipe j, and copies broadcast ages 3 to 5 into stored ages 4
+to 6. The broadcast's age-6 bits would be age 7 and are dropped, after they
+have been used for the kill check in c. Every cycle a stored mask ages by
+one place and its age-6 bits are dropped. The grant register takes
+(src1 | src2) of the selected entry aged by one place, so stored ages 2 to
+5 become ages 3 to 6.
+
+The narrow encodings are exact because two positions are empty by
+construction.
+
+* A stored mask never holds age 1. A broadcast is captured at the end of
+  its cycle, so its own bit is at age 2 when it is first stored.
+* A broadcast never holds age 2. A broadcast in t+1 comes from an entry
+  selected in t, which read its stored masks in t. An age-2 bit in t+1
+  belongs to a load granted in t-1, whose broadcast in t is captured at the
+  end of t and is not yet in the masks that select read in t.
+
+The pipeline model checks both properties cycle by cycle.
+
+Cancel
+~~~~~~
+
+``cancel_pipe`` at the port in cycle c is registered at the east edge on
+the ungated branch (visible in c+1) and again in each tile (visible in
+c+2). The tile applies it in c+2. For a load granted in t and issued in
+t+1, the cancel arrives in t+4 and is applied in t+6, with the load's bit
+at age 6. For each cancelled pipe q in the apply cycle:
+
+* a source whose stored mask holds (6, q) loses its ready bit and its mask
+  at the end of the cycle,
+* an issued entry with such a source has its issued bit cleared and waits
+  again,
+* an entry with such a source is not eligible in the cycle,
+* a broadcast whose mask holds (6, q) is not captured by any source,
+  allocating micro-ops included.
+
+The tile's cancel register and reset flop are clocked by the tile's input
+clock, ahead of the tile gate. They run whenever the root gate is open.
+While no tile is busy there are no masks anywhere, so a stale cancel value
+acts on nothing when the root gate opens again.
+
+Free
+~~~~
+
+An issued entry whose two stored masks are both empty in cycle x leaves at
+the end of x. An entry granted in t with empty masks leaves at the end of
+t+1. An entry that depends on a load granted in t stays at least to the end
+of t+7, past the apply cycle, unless a cancel re-arms it. ``free_count``
+gives the number of entries leaving at the end of the cycle.
+
+Flush
+~~~~~
+
+A flush in the dispatch register in cycle f+1 removes every valid entry
+whose age is as young as or younger than ``flush_age``, issued entries in a
+shadow included. Entries are removed at the end of f+1. An entry that both
+leaves and is removed counts once. A removed entry granted in f+1 gives no
+``issue_`` and no broadcast, because rename may already have reused its
+tag. The slots that arrive with the flush are the first of the correct path.
+They are kept, and the age counter restarts at the flush age for them.
+Micro-ops dispatched before the flush cycle are entries by f+1, so there is
+nothing else in transit to remove.
+
+Store barrier
+~~~~~~~~~~~~~
+
+The store-status table holds, for each of its 64 indexes, the wrap bit, the
+10-bit age and the pending bit of the last store that used the index. In
+d+1 a dispatched store writes its entry with pending set. A registered
+``stq_`` event clears pending when its wrap bit matches, and a dispatch
+write wins over an event on the same index in the same cycle. A flush clears
+pending for every entry whose store is as young as or younger than the flush
+age, in the flush cycle and ahead of the lookups of the flush's own group.
+A removed store never resolves or retires, so without this clear its entry
+would stay pending.
+
+A load with a barrier looks its pointer up in d+1. The barrier is set if the
+entry has the same wrap bit and is pending after the events and the flush of
+d+1, or if an older store in the same group has the same pointer. In the
+tile the entry then compares its 7-bit pointer with the six registered
+``stq_`` events each cycle and clears the barrier on a match.
+
+Credits
+~~~~~~~
+
+The credit register of each queue sits on the ungated branch. It loads
+``free_count + drop_count`` of the tile plus the slots that the crossbar
+dropped for that queue, and ``credit_count`` shows the sum in the next
+cycle. At most ``DEPTH`` entries leave and 8 slots are dropped in one cycle,
+40 at ``DEPTH`` 32, so 6 bits hold every count.
+
+After a core reset the credit register loads ``DEPTH`` at the end of cycle 3,
+where cycle 0 is the first cycle with ``core_rst_n`` high, so
+``credit_count`` equals ``DEPTH`` in cycle 4. The dispatch register takes
+slots from cycle 4 on. Rename must send at most two micro-ops to one queue
+in a cycle, and only with a credit. A surplus micro-op is dropped without
+touching a valid entry, its credit is returned, and the queue's sticky bit
+in ``STATUS`` is set.
+
+Clock gating
+------------
+
+Clocks are gated at three levels in the queues, and locally at the port
+registers and the fill bus. Every enable is built from registered signals,
+because a port event that arrives 375 to 530 ps into the cycle cannot reach
+a root or tile gate in time (see Timing budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - gate
+     - clocks
+     - enable
+   * - root (top, one)
+     - the eight tiles
+     - any tile ``busy``, any valid slot or the flush in the dispatch
+       register, ``reset_q1``, ``reset_q2`` or ``reset_q3`` low
+   * - tile (one a tile)
+     - the tile except its reset flop and cancel register
+     - ``busy``, ``alloc0_valid``, ``core_rst_n`` low at the tile input,
+       or the tile's reset flop low
+   * - entry payload (one an entry)
+     - the entry's 84 payload bits
+     - a write to that entry
+   * - dispatch slot payload
+     - one slot's payload in the dispatch register
+     - ``disp_valid`` of the slot at the port
+   * - ``wake_`` tag
+     - one lane's tag
+     - ``wake_valid`` of the lane at the port
+   * - fill stage data
+     - at most 69 bits of one stage
+     - the stage's valid input
+
+``busy`` is registered state of the tile: any valid entry, ``issue_valid``
+or ``grant_valid``. External wakeups, cancels and store events never open
+the root or a tile gate. The store-status table, the counters, the age
+counter, the AHB slave, the reset stages and the port registers sit on the
+ungated branch.
+
+The ``wake_`` valid flops capture every cycle. Holding them while the block
+was empty lost a ``wake_`` that arrived in the cycle in which its dependent
+was dispatched into an empty block, and that wakeup never comes again.
+Idle toggling is therefore suppressed after the register. The top ANDs the
+``ext_`` lanes with ``block_active``, which is any tile ``busy`` or any
+valid slot in the dispatch register. Each tile ANDs its ``bcast_`` and
+``ext_`` inputs with ``busy | alloc0_valid`` ahead of its comparators.
+
+The root and tile gates are forced open from reset assertion until the last
+reset stage has released, so that every gated register takes its
+synchronous reset even when the block was idle or its state is unknown after
+power-up. The reset flops that drive these enables are on branches that the
+gates do not stop. The top's stages run on the ungated branch, and the
+tile's reset flop runs on the tile's input clock, which the forced root
+gate keeps running.
+
+Resets
+------
+
+ASAP7 has no scan flop with an asynchronous reset, so the logic uses
+synchronous resets. ``core_rst_n`` and ``fabric_rst_n`` are synchronous to
+their clocks at the ports, and each can be asserted alone at any time.
+
+Core reset
+~~~~~~~~~~
+
+The core reset passes a pipeline of plain scan flops. They are not
+synchronizers, because the port is synchronous.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - stage
+     - clock
+     - drives
+   * - ``reset_q1``
+     - ungated
+     - ``reset_q2``, root gate enable
+   * - ``reset_q2``
+     - ungated
+     - the tiles' ``core_rst_n`` input, ``reset_q3``, root gate enable
+   * - tile reset flop
+     - tile input
+     - all tile logic, tile gate enable
+   * - ``reset_q3``
+     - ungated
+     - ``reset_q4``, root gate enable (level with the tile flop)
+   * - ``reset_q4``
+     - ungated
+     - the dispatch register takes slots only while it is high
+
+With cycle 0 the first cycle with the port high, ``reset_q1`` is high from
+cycle 1, ``reset_q2`` from 2, the tile flop and ``reset_q3`` from 3 and
+``reset_q4`` from 4. The credit register loads ``DEPTH`` at the end of
+cycle 3 and the first slots are taken in cycle 4. On assertion in cycle r
+the tile logic takes its reset at the end of r+3. A reset of one cycle at
+the port is long enough, since the root gate is open in r+1 to r+3 and the
+tile gate in r+2 and r+3.
+
+A core reset alone leaves the fill bus and the fabric domain running. The
+core reset reaches the fabric domain through ``sync_reset``, which clears
+asynchronously on ``core_rst_n`` low and releases on ``fabric_clk``. Two
+more plain ``fabric_clk`` flops follow, and the slave reads only the last
+of them, so the slave sees the core reset on a clock edge. ``test_mode``
+holds the asynchronous clear inactive. While the slave sees the core in
+reset, a pending or new transfer ends with the two-cycle ERROR response and
+the request is dropped. The next transfer waits for the acknowledge to
+fall. After its own reset the core side acts on a request only once it has
+seen the request low. The core side's read-data holding register has no
+reset, so a core reset cannot change the data of a read that the fabric
+side is completing.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``fabric_rst_n`` resets the slave's bus-facing registers (``hreadyout``,
+``hresp``, ``hrdata`` and the request state) directly, so the slave leaves
+reset on the same edge as the master. There is no fabric reset crossing into
+the core domain. When the fabric side is reset its request falls, and the
+core side ends the handshake by itself. A fabric reset alone does not touch
+the core domain.
+
+Fill bus
+~~~~~~~~
+
+The two fill stages have no reset, valid included. A core reset of the
+block alone would otherwise drop the beats that the load-store unit sends
+through it, and a beat in the first cycle after a core reset passes like any
+other. The load-store unit holds ``fill_in_valid`` low during its own reset,
+which clears both stages within two cycles.
+
+Scan
+----
+
+Scan is full. Every flop is a scan flop except the two flops of
+``sync_reset``, which have an asynchronous clear. Every clock gate has its
+test enable on ``scan_en``, so all gated clocks run during shift.
+``test_mode`` is high during scan test. Chains stay in one clock domain.
+Both clocks shift at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 30 32
+
+   * - ``scan_in`` bits
+     - domain
+     - chains
+     - flops a chain (estimate)
+   * - 2N, 2N+1
+     - ``core_clk``
+     - tile N, two chains
+     - about 2,400 at ``DEPTH`` 24
+   * - 16 to 18
+     - ``core_clk``
+     - top, three chains
+     - about 1,200
+   * - 19
+     - ``fabric_clk``
+     - top, one chain
+     - under 100
+
+A tile has its own scan ports, declared in its RTL with ``scan_out`` tied
+low. The chains are inserted and stitched in the tile's layout and connected
+to the top ports by the top. The tile count comes from 169 flops an entry,
+552 in the age matrix and 167 in the issue, grant, cancel and reset
+registers, about 4,800 at ``DEPTH`` 24. The longest chain sets the shift
+time, about 24 us a load at 100 MHz.
+
+Tile interface
+--------------
+
+``rs_tile`` is a hardened partition, so its ports are fixed here. All
+``issue_`` and ``grant_`` outputs and ``busy`` come from registers.
+``free_count`` and ``drop_count`` are combinational.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     - root-gated clock from the top
+   * - ``core_rst_n``
+     - in
+     - 1
+     - ``reset_q2`` of the top, registered once more in the tile
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - scan shift enable (test enable of every gate), test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - the tile's two chains
+   * - ``alloc0_valid``
+     - in
+     - 1
+     - allocation port 0 holds a micro-op
+   * - ``alloc0_uop``
+     - in
+     - 40
+     - payload
+   * - ``alloc0_load``, ``alloc0_store``
+     - in
+     - 1 each
+     - kind
+   * - ``alloc0_dest_valid``, ``alloc0_dest_tag``
+     - in
+     - 1, 8
+     - destination
+   * - ``alloc0_src1_tag``, ``alloc0_src1_ready``
+     - in
+     - 8, 1
+     - source 1
+   * - ``alloc0_src2_tag``, ``alloc0_src2_ready``
+     - in
+     - 8, 1
+     - source 2
+   * - ``alloc0_barrier``
+     - in
+     - 1
+     - final barrier after the table lookup
+   * - ``alloc0_sptr``
+     - in
+     - 7
+     - store pointer
+   * - ``alloc0_age``
+     - in
+     - 10
+     - age tag
+   * - ``alloc1_*``
+     - in
+     - 88
+     - port 1, the same fields as port 0
+   * - ``flush_valid``, ``flush_age``
+     - in
+     - 1, 10
+     - flush from the dispatch register, acts in this cycle
+   * - ``bcast_valid``, ``bcast_tag``
+     - in
+     - 8, 64
+     - grant broadcasts of tiles 0 to 7, tile j at index j
+   * - ``bcast_mask``
+     - in
+     - 256
+     - 32 bits a tile, ages 3 to 6
+   * - ``ext_valid``, ``ext_tag``
+     - in
+     - 8, 64
+     - registered ``wake_`` lanes
+   * - ``cancel_pipe``
+     - in
+     - 8
+     - registered once in the top, again in the tile
+   * - ``stq_valid``, ``stq_ptr``
+     - in
+     - 6, 42
+     - registered events, 0 to 3 resolve, 4 and 5 retire
+   * - ``issue_valid``, ``issue_uop``
+     - out
+     - 1, 40
+     - issued micro-op
+   * - ``issue_load``, ``issue_store``, ``issue_dest_valid``
+     - out
+     - 1 each
+     - kind and destination valid
+   * - ``issue_dest_tag``, ``issue_src1_tag``, ``issue_src2_tag``
+     - out
+     - 8 each
+     - tags
+   * - ``issue_sptr``, ``issue_age``
+     - out
+     - 7, 10
+     - store pointer, age tag
+   * - ``issue_mask``
+     - out
+     - 32
+     - shadow mask, ages 3 to 6
+   * - ``grant_valid``, ``grant_tag``, ``grant_mask``
+     - out
+     - 1, 8, 32
+     - granted load with ``dest_valid``
+   * - ``free_count``
+     - out
+     - 6
+     - entries leaving at the end of this cycle
+   * - ``drop_count``
+     - out
+     - 2
+     - allocation ports dropped in this cycle
+   * - ``busy``
+     - out
+     - 1
+     - any valid entry, ``issue_valid`` or ``grant_valid``
+
+The signal pin count follows from the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - group
+     - pins
+   * - clock, reset, scan and test
+     - 8
+   * - allocation, 2 x 88
+     - 176
+   * - flush
+     - 11
+   * - grant broadcasts, 8 x (1 + 8 + 32)
+     - 328
+   * - ``wake_`` lanes, 8 x 9
+     - 72
+   * - cancel
+     - 8
+   * - ``stq_`` events, 6 x 8
+     - 48
+   * - issue
+     - 117
+   * - grant
+     - 41
+   * - free, drop, busy
+     - 9
+   * - total
+     - 818
+
+Floorplan
+---------
+
+The die is near-square. Two rows of four tiles sit above and below a
+horizontal spine. The south row is placed as drawn and the north row is
+mirrored about the x axis, so every tile has its pin edge on the spine.
+Channels between tiles are 12 um wide.
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile's core area is its cell area divided by the starting utilization
+of 52%:
+
+   A = N x a / 0.52
+
+where N is the cell count and a the average cell area. N is set by the
+first synthesis. We plan with N = 23,000.
+
+The average cell area comes from the RVT Liberty files of the kit. The
+placement site is 0.054 by 0.270 um, 0.01458 um2. The scan flop
+``SDFHx1_ASAP7_75t_R`` is 25 sites (0.3645 um2), ``XNOR2xp5`` and
+``AO22x1`` are 9, ``AOI22xp5`` and ``NAND4xp25`` are 6, ``NAND2xp5`` and
+``NOR2xp33`` are 4, and ``INVx1`` is 3. A tile at ``DEPTH`` 24 holds about
+4,800 flops, a fifth of its cells. We take a quarter as comparator and mask
+cells of about 9 sites, and the rest as small gates and buffers of about 4.2
+sites. This gives
+
+   0.2 x 25 + 0.25 x 9 + 0.55 x 4.2 = 9.6 sites = 0.14 um2.
+
+The tile then needs 23,000 x 0.14 / 0.52 = 6,192 um2 of core. At 1:2.2,
+width to height, the core is 53.05 by 116.72 um. The tile's layout adds a
+margin of 1.08 um on each side and rounds the width up to 0.432 um (8 sites)
+and the height to 4.32 um (16 rows), so that sites, tracks and rows line up
+in every placement of the tile at the top. The tile is then 55.30 by 120.96
+um. At 1:2.5 the core would be 49.77 by 124.42 um and the tile 52.27 by
+129.60 um. We use 1:2.2 (see Die outline). Once the first synthesis reports
+the tile's cell area, with each flop counted as the scan flop that replaces
+it, the core is that area divided by 0.52 at 1:2.2.
+
+The 818 signal pins sit on the 55.30 um spine edge on M3 and M5. That edge
+has 1,536 M3 tracks (36 nm) and 1,152 M5 tracks (48 nm). Using every second
+track gives 1,344 pin slots, 61% filled. The supply pins are on M6.
+
+Spine
+~~~~~
+
+The spine's height follows from its horizontal track demand. The worst cut
+is beside the crossbar at the centre, where the buses of all four tiles on
+one side still run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - bus
+     - wires
+   * - fill bus, valid and 552 data
+     - 553
+   * - grant broadcasts, 8 x (1 + 8 + 32)
+     - 328
+   * - ``ext_`` lanes, 8 x 9
+     - 72
+   * - cancel
+     - 8
+   * - ``stq_`` events, 6 x 8
+     - 48
+   * - allocation buses, 4 tiles x 2 x 88
+     - 704
+   * - flush, 1 + 10
+     - 11
+   * - free, drop and busy of 4 tiles, 4 x 9
+     - 36
+   * - total
+     - 1,760
+
+The issue buses do not add to this. Each north tile's ``issue_`` crosses the
+spine vertically and runs over the south tile of its column on M7 to the
+south edge, and ``disp_`` comes down over the north tiles in the same way.
+
+The kit's technology LEF gives horizontal pitches of 36 nm on M2, 48 nm on
+M4 and 64 nm on M6, and 80 nm on M8, which carries the grid. The platform's
+M2 tracks come seven to each 270 nm row, 25.9 a um. M4 gives 20.8 tracks a
+um and M6 15.6, 36.5 together. We count 75% of the M4 and M6 tracks as
+usable after the grid straps and the router's slack, 27.3 a um, and 85% of
+the M2 tracks in a band without cells, 22.0 a um.
+
+* On M4 and M6 alone the spine needs 1,760 / 27.3 = 64.4 um.
+* A band of the spine is kept free of cells and carries the fill bus on M2.
+  It needs 553 / 22.0 = 25.1 um, 93 rows (25.11 um).
+* The other 1,207 wires need 1,207 / 27.3 = 44.1 um of M4 and M6 over the
+  whole spine.
+
+The spine is therefore 167 rows, 45.09 um. The band runs along its middle,
+and 74 rows (19.98 um) of cells sit beside it, next to the tile pins. The
+top's planned 16,000 cells take 16,000 x 0.14 = 2,240 um2, 44% of those rows
+over the die width. The channels hold the buffers that do not fit. The fill
+bus runs on M2 between its stages without repeaters. At the platform's M2
+values of 46 ohm and 0.185 fF a um its distributed delay is about 0.0043 ps
+x L2 (L in um), near 170 ps over 200 um.
+
+Die outline
+~~~~~~~~~~~
+
+With 5 um from the tiles to each die edge:
+
+* width 5 + 4 x 55.30 + 3 x 12 + 5 = 267.2 um,
+* height 5 + 120.96 + 45.09 + 120.96 + 5 = 297.0 um,
+* aspect 297.0 / 267.2 = 1.11, area 0.0794 mm2.
+
+With 1:2.5 tiles the die would be 255.1 by 314.3 um, aspect 1.23, which is
+not near-square. With 1:2.2 tiles the aspect stays between 1.1 and 1.2 over
+the whole range of ``DEPTH``, so the outline follows the first synthesis
+without changing shape. These figures are estimates until then.
+
+Pins and top logic
+~~~~~~~~~~~~~~~~~~
+
+The block has 3,009 signal pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 12 18
+
+   * - edge
+     - ports
+     - pins
+     - layers
+   * - north
+     - ``disp_``, ``credit_``, ``core_clk``, ``core_rst_n``, over the two
+       middle tile columns (123 um)
+     - 709
+     - M5, M7
+   * - south
+     - ``issue_`` over every column, scan and test ports
+     - 978
+     - M5, M7
+   * - west
+     - ``fill_in_``, ``stq_``, on the spine (45 um)
+     - 601
+     - M4, M6
+   * - east
+     - ``fill_out_``, ``wake_``, ``cancel_``, ``ahb_``, ``fabric_clk``,
+       ``fabric_rst_n``, on the spine
+     - 721
+     - M4, M6
+
+Each end of the spine has 1,643 tracks of M4 and M6 together, so the east
+end is 44% filled and the west end 37%. In the spine the dispatch register,
+the crossbar and the credit register sit at the centre, fill stage 1 in the
+west half and stage 2 in the east half. The ``stq_`` registers and the
+store-status table are at the west end. The ``wake_`` and cancel registers,
+the AHB slave and the ``fabric_clk`` tree are at the east end.
+
+Clocking
+--------
+
+``core_clk`` enters at the centre of the north edge, above the middle
+channel, and runs down that channel to the spine centre. There it splits
+into the ungated branch, which feeds the port registers, the reset stages,
+the store-status table, the counters, the AHB core side and the fill stages,
+and the root gate, which feeds a balanced trunk to the four tile columns.
+Inside a tile the tree starts at the tile gate near the centre of the spine
+edge, and the entry gates sit below it. The top's tree is balanced against
+the clock latency in the tile's timing model, so flops in different tiles
+see the same arrival within the port skew bar.
+
+``fabric_clk`` enters at the east end and feeds a small tree for the AHB
+slave. In shift mode both clocks run at 100 MHz.
+
+Power grid and IR drop
+----------------------
+
+Tiles use M1 to M6. Their grid is M1 and M2 rails with M5 and M6 straps, and
+their supply pins are on M6. The top routes signals up to M7 and adds M7
+straps over the tiles, joined to the tile pins, and M8 and M9 straps fed
+from the package's bumps. The bumps are on a 50 um grid, VDD and VSS
+alternating in both directions, so the bumps of one rail are 100 um apart
+along each axis. The M9 and M8 straps run through every bump column and row,
+and sign-off feeds each bump over its 16 um pad. About 30 bump sites fall on
+the die, half for each rail (estimate).
+
+The limit is 3% of static drop on each rail at 1.25 times full-load power.
+Static drop scales with current, so this is 3% / 1.25 = 2.4% at full load.
+The drop inside a tile and the drop from the bumps to the tile pins add, so
+the 2.4% is shared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - share
+     - of VDD
+     - at 0.63 V
+     - workload
+   * - tile, M6 pins to cells
+     - 0.3%
+     - 1.9 mV
+     - full load
+   * - top, bumps to tile pins and top cells
+     - 2.1%
+     - 13.2 mV
+     - full load
+   * - block
+     - 2.4%
+     - 15.1 mV
+     - full load
+   * - block
+     - 3.0%
+     - 18.9 mV
+     - 1.25 x full load
+
+The tile and top shares are the limits of the two levels at the full-load
+workload.
+
+Timing budgets
+--------------
+
+Budgets are at SS, 0.63 V, 100 C, at the period of 1066.67 ps, with 32 ps of
+setup uncertainty and a 5% derate on the data path. Cell delays are read
+from the kit's SS Liberty tables at 40 ps input slew and the load shown.
+Wire delays use the platform's layer resistance and capacitance with
+buffers about every 80 um. All figures in this section are estimates, to be
+replaced by placed timing.
+
+The data path may take (1066.67 - 32 - setup) / 1.05. With the scan flop's
+setup of 33 ps at RVT and 25 ps at LVT that is 954 ps and 962 ps.
+
+Select cycle
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 14 14
+
+   * - step
+     - RVT (ps)
+     - LVT (ps)
+     - basis
+   * - clock to output of a ready or mask flop (``SDFHx1``, 5 fF)
+     - 120
+     - 90
+     - 1 cell
+   * - ready and eligible, with the cancel kill (AOI22, NAND4, NOR3)
+     - 149
+     - 116
+     - 3 levels
+   * - eligible fan-out to ``DEPTH`` rows over 120 um (BUFx8, 33 fF)
+     - 97
+     - 82
+     - 1 buffer
+   * - age-matrix select over 24 (AOI22, NAND4, NOR3, AND2)
+     - 193
+     - 151
+     - 4 levels
+   * - grant fan-out to about 160 read bits
+     - 123
+     - 96
+     - 2 buffers
+   * - 24-to-1 read (AOI22, NAND4, NOR3)
+     - 149
+     - 116
+     - 3 levels
+   * - read wire to the issue register at the spine edge
+     - 92
+     - 78
+     - 1 buffer
+   * - data path
+     - 923
+     - 729
+     -
+   * - with 5% derate
+     - 969
+     - 765
+     -
+   * - setup and 32 ps uncertainty
+     - 65
+     - 57
+     -
+   * - required
+     - 1,034
+     - 822
+     -
+   * - slack at 1066.67 ps
+     - +32
+     - +244
+     -
+
+The RVT slack is within the error of this estimate, so we plan LVT cells on
+the select path. The logic depth is the same from ``DEPTH`` 16 to 32, and
+the wire steps grow with the square root of the tile area.
+
+Wakeup broadcast
+~~~~~~~~~~~~~~~~
+
+The longest broadcast runs from a grant register in a tile at one end of
+the die to the comparators of a tile at the other end, about 250 um across
+the spine (three columns of 67.3 um and the spine's height) and up to 140 um
+inside the receiving tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 66 17 17
+
+   * - step
+     - RVT (ps)
+     - LVT (ps)
+   * - clock to output of the grant register (``SDFHx1``, 5 fF)
+     - 120
+     - 90
+   * - tile pin across the spine to the far tile, three BUFx8 segments
+     - 198
+     - 160
+   * - input isolation AND2
+     - 53
+     - 42
+   * - tag fan-out to 52 comparators over the tile, two buffer levels
+     - 129
+     - 103
+   * - 8-bit compare with the broadcast kill (XNOR2, NAND4, NOR3)
+     - 150
+     - 115
+   * - match fan-out, mask union over lanes and write select
+     - 218
+     - 173
+   * - data path
+     - 868
+     - 683
+   * - with derate, setup and uncertainty
+     - 976
+     - 774
+   * - slack at 1066.67 ps
+     - +90
+     - +293
+
+The table assumes that the isolation enable reaches the AND gates before the
+broadcast, about 320 ps into the cycle. A registered ``busy`` with a copy for
+each group of about 50 gates arrives near 180 ps. ``alloc0_valid`` comes from
+the crossbar and reaches the tile pin near 400 ps, and with its fan-out to
+about 400 gates the enable arrives near 630 ps, which would take about 330
+ps from the RVT slack. The ``block_active`` gate in the top collects
+``busy`` from all eight tiles before it can pass the ``ext_`` lanes, about
+500 ps after the lanes leave their register. Placed timing of the broadcast
+path must include these enables.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+An enable must meet the setup of the gate's latch (71 ps for ``ICGx1`` at
+RVT) at the gate's own clock arrival, which is earlier than that of the
+flops that launch the enable. We take the root gate as 340 ps early, the
+tile gate as 150 ps early and a leaf-level gate as 60 ps early. These
+latencies are estimates until the clock tree is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 12 14 12
+
+   * - gate
+     - latest enable term and path
+     - arrival (ps)
+     - required (ps)
+     - margin (ps)
+   * - root
+     - ``busy`` of a far tile, across the spine, OR of 20 terms
+     - 491
+     - 624
+     - 132
+   * - tile
+     - ``alloc0_valid``, dispatch register, steering, spine, OR
+     - 523
+     - 814
+     - 291
+   * - entry
+     - ``alloc0_valid`` and the lowest free entry, fan-out over the tile
+     - 629
+     - 904
+     - 275
+   * - dispatch slot
+     - ``disp_valid`` at 430 ps, 125 um over the north tile
+     - 569
+     - 904
+     - 335
+   * - fill stage 1
+     - ``fill_in_valid`` at 530 ps, fan-out to 8 gates
+     - 604
+     - 904
+     - 300
+   * - ``wake_`` tag
+     - ``wake_valid`` at 375 ps
+     - 428
+     - 904
+     - 476
+
+Required times are 1066.67 ps less the gate's early arrival, its setup and
+the uncertainty. A port event fed to the root gate would fail. An ``stq_``
+event arriving at 530 ps, carried to the spine centre and through the OR,
+reaches the root gate near 840 ps against 624 ps.
+
+Other paths
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - path
+     - content
+     - RVT slack (ps)
+     - LVT slack (ps)
+   * - barrier in the allocation cycle
+     - dispatch register, 64-entry lookup with event and flush clear,
+       crossbar, spine, write into ``DEPTH`` entries
+     - -130
+     - +70
+   * - flush removal of a grant
+     - ``flush_age`` across the spine, compare in every entry, read with
+       the grant, gate the valid bits
+     - +80
+     - +240
+   * - credit return
+     - ``flush_age`` across the spine, compare in every entry, count of
+       leaving entries, back across the spine, add, credit register
+     - -770
+     - -480
+
+The barrier path needs LVT and the flush compare of all 64 table entries in
+parallel with the index decode. The credit return path does not fit the
+cycle at either threshold, because it crosses the spine twice around a
+compare and a ``DEPTH``-input count. Registering ``free_count`` in the tile
+would close it, but returns credits one cycle later at the port, so the
+change goes through the design review before the RTL.
+
+Age tag bound
+-------------
+
+Age tags are 10 bits and circular. Age a is as young as or younger than age
+f when (a - f) mod 1024 < 512. This is exact while two live tags are less
+than 512 apart. The core keeps fewer than 512 memory micro-ops between
+dispatch and retire, and the block itself holds at most 8 ``DEPTH`` + 16
+(the entries, the dispatch register and the slots at the port), which is
+272 at ``DEPTH`` 32. Nine bits would give a half-space of 256, which
+8 ``DEPTH`` + 16 reaches at ``DEPTH`` 30. The testbench asserts in every
+run that fewer than 512 memory micro-ops are live.
+
+Libraries and corners
+---------------------
+
+Setup is signed off at SS, 0.63 V, 100 C, and hold at SS and FF, with 5%
+OCV and extracted parasitics. RVT is the base flavour for flops, clock cells
+and ties. LVT and SLVT are allowed for repair, and SLVT stays at most 35% of
+cells. Port drivers are ``BUFx4_ASAP7_75t_R`` and port loads 5 fF.
+
+Verification
+------------
+
+The testbench is self-checking and written from this specification and the
+Duckweed-RS interface, not by the RTL's author. It compares the block with a
+reference model cycle by cycle at the ports. Every run checks the credit
+balance at its end, asserts that fewer than 512 memory micro-ops are live,
+and asserts that ``STATUS`` stays clear unless the run breaches the rename
+contract on purpose. There are twelve runs, together under 40 s. Sign-off
+also passes ``+period_ns=1.06667``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - content
+   * - ``test=workload``
+     - all queues full, eight dispatches and eight issues a cycle, with
+       load chains across tiles. Prints ``FIGURE issue_rate``,
+       ``FIGURE dispatch_to_issue_cycles`` and
+       ``FIGURE wakeup_loop_cycles``, and gives the full-load activity.
+   * - ``test=idle``
+     - clocks on, no dispatch, queues empty, random ``wake_``, ``cancel_``
+       and ``stq_`` traffic. Gives the idle activity.
+   * - ``test=partial``
+     - tiles 0 and 4 loaded at full rate, the other six empty. Gives the
+       partial-load activity.
+   * - ``test=cancel``
+     - misses with chains L, D, E across tiles, cancels in the apply cycle
+       against grants and broadcasts, cancels for dropped loads, ``wake_``
+       and cancel on one source
+   * - ``test=flush``
+     - flushes with slots in transit, with grants of removed and older
+       entries, with stores in the table, and at the largest age span that
+       ``DEPTH`` allows
+   * - ``test=barrier``
+     - loads behind stores, events in the lookup cycle, a store and a
+       younger load in one group, wrap bits, loads naming removed stores
+   * - ``test=reset_core``
+     - core reset alone in mid-traffic, during an AHB transfer and during
+       fill beats, a dispatch in cycle 4, a fill beat in the first cycle
+       after reset
+   * - ``test=reset_fabric``
+     - fabric reset alone during an AHB transfer, an access in the first
+       cycle after it
+   * - ``test=breach``
+     - three slots to one queue, a slot without a credit, ``STATUS`` read
+       over AHB, credit return of dropped slots
+   * - ``test=ahb``
+     - register map, ``COUNT_HI`` copy, clear against increment, ERROR for
+       size and alignment, unlisted addresses
+   * - ``test=random +seed=1``
+     - mixed random traffic of every kind
+   * - ``test=random +seed=2``
+     - the same with a second seed
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The rules for wakeup, cancel, replay and credits are model-checked in Murphi
+before their RTL is written, at the smallest size at which requests collide.
+``make model`` runs both models outside CI. Each must finish within five
+minutes, or it is cut down and this section says what the cut leaves out.
+
+* The message model covers rename, the block and the pipes. A message that
+  a state does not expect is an error. It checks that credits and entries
+  are conserved, that no micro-op is stranded, and that order follows age
+  across flushes.
+* The pipeline model covers wakeup, cancel and free cycle by cycle, with the
+  stored masks, the broadcasts, the age matrix and only the stalls and
+  bypasses stated here. It checks that no dependent of a cancelled load
+  issues without a matching bit, that no entry is stranded, and that stored
+  age-1 and broadcast age-2 bits never occur.
+
+Each counterexample becomes a testbench case. Neither model has been run
+yet.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs mutants of the RTL against the testbench from the first
+landing whose testbench passes, and a surviving mutant gets a better test.
+Coverage is collected from RTL freeze on.
+
+Project checks
+~~~~~~~~~~~~~~
+
+Sign-off covers the testbench on RTL and netlists, equivalence, clock-domain
+crossings, timing in both modes, electrical rules, the grid and static IR,
+DRC and LVS. Our own short scripts cover the rest:
+
+* a scan shift simulation through all 20 chains,
+* a four-state simulation in which no control output is unknown after
+  reset, with ``fill_in_valid`` held low during reset,
+* flat timing across the hierarchy,
+* the power ratios, idle at most 15% and partial load at most 40% of full
+  load, from the three workload runs on the routed netlists of both levels,
+* the SLVT share, at most 35% of cells,
+* the floorplan and scan check in CI (utilization, keep-outs, pin sides,
+  chains and routing layers).
+
+CI runs the lock, design and bench checks of sign-off, the flow through
+global placement with an equivalence proof of its netlist, and the early
+sign-off checks of each level. ``make signoff`` rebuilds both levels from a
+clean checkout and runs everything.
+
+Estimates
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - planning value
+     - replaced by
+   * - tile cells and ``DEPTH``
+     - 23,000, ``DEPTH`` 24
+     - first synthesis
+   * - average cell area
+     - 0.14 um2
+     - first synthesis
+   * - tile outline
+     - 55.30 by 120.96 um
+     - first synthesis
+   * - spine height
+     - 45.09 um, band 25.11 um
+     - global route of the top
+   * - die outline
+     - 267.2 by 297.0 um
+     - first synthesis and global route
+   * - scan chain lengths
+     - 2,400, 1,200, under 100
+     - scan insertion
+   * - clock latencies of the gates
+     - 340, 150, 60 ps
+     - clock tree
+   * - path slacks
+     - as tabled
+     - placed timing
+   * - bump sites on the die
+     - about 30
+     - grid of the top
