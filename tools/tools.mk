@@ -1,0 +1,176 @@
+# SYNTHESIS, LAYOUT AND EQUIVALENCE RULES
+# gatesyn synthesizes, laypnr runs OpenROAD-flow-scripts and eqcheck proves
+# the placed netlist. Every run uses 8 threads and seed 1, so it repeats.
+BUILD_DIR ?= build
+FLOW_HOME ?= /opt/orfs/flow
+THREADS := 8
+SEED := 1
+GATESYN := gatesyn
+LAYPNR := $(shell command -v laypnr)
+EQCHECK := eqcheck
+comma := ,
+space := $(eval) $(eval)
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TILE_RTL := rtl/rs_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/rs_tile_*.sv)) rtl/rs_tile.sv
+TOP_RTL := rtl/rs_pkg.sv $(filter-out rtl/rs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SS_LIBS := $(foreach vt,RVT LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+TILE_VIEWS := $(BUILD_DIR)/rs_tile/views
+TILE_VIEW_FILES := $(TILE_VIEWS)/rs_tile.lef $(TILE_VIEWS)/rs_tile_ss.lib $(TILE_VIEWS)/rs_tile_tt.lib $(TILE_VIEWS)/rs_tile_ff.lib
+
+# ORFS folders of a level: $(call results,LEVEL)
+results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD_DIR))/$(1) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) OR_SEED=$(SEED) SKIP_REPORT_METRICS=1 \
+  DONT_USE_CELLS='$(ORFS_DONT_USE)' TILE_VIEWS=$(abspath $(TILE_VIEWS)) \
+  -o $(abspath $(call results,$(1)))/1_2_yosys.v -o $(abspath $(call results,$(1)))/1_2_yosys.sdc
+
+# SYNTHESIS
+$(BUILD_DIR)/rs_tile/synth/rs_tile.v: $(TILE_RTL) constraints/rs_tile.func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	SCAN_ENABLE_FREE=1 $(GATESYN) tools/synth.tcl -top rs_tile -sdc constraints/rs_tile.func.sdc \
+	  -out $(@D) -threads $(THREADS) -- $(TILE_RTL) > $(@D).log 2>&1 || (tail -20 $(@D).log; false)
+	tail -6 $(@D).log
+
+$(BUILD_DIR)/duckweed_rs/synth/duckweed_rs.v: $(TOP_RTL) constraints/duckweed_rs.func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	SCAN_ENABLE_FREE=1 $(GATESYN) tools/synth.tcl -top duckweed_rs -sdc constraints/duckweed_rs.func.sdc \
+	  -out $(@D) -threads $(THREADS) -blackbox rs_tile -- $(TOP_RTL) > $(@D).log 2>&1 || (tail -20 $(@D).log; false)
+	tail -6 $(@D).log
+
+# The flow starts from the gatesyn netlist, placed where its own synthesis
+# step would leave it.
+define flow_input
+$(call results,$(1))/1_2_yosys.v: $(BUILD_DIR)/$(1)/synth/$(1).v constraints/$(1).func.sdc
+	mkdir -p $$(@D)
+	cp $$< $$@
+	cp constraints/$(1).func.sdc $$(@D)/1_2_yosys.sdc
+endef
+$(eval $(call flow_input,rs_tile))
+$(eval $(call flow_input,duckweed_rs))
+
+# LAYOUT
+# Each level runs OpenROAD-flow-scripts on laypnr with its own settings and
+# hooks, through the floorplan, global placement and placement. The flow is
+# told (-o) to take its netlist as given, so it would never read a new one:
+# each stage removes its own results and those after it before it runs.
+define layout
+$(1)_RESULTS := $(call results,$(1))
+$(1)_HOOKS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(wildcard flow/*.tcl) constraints/$(1).func.sdc $(if $(filter duckweed_rs,$(1)),$(TILE_VIEW_FILES))
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_HOOKS)
+	rm -f $$($(1)_RESULTS)/1_synth.* $$($(1)_RESULTS)/2_* $$($(1)_RESULTS)/3_*
+	$$(call orfs,$(1)) $$(abspath $$@)
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb
+	rm -f $$($(1)_RESULTS)/3_*
+	$$(call orfs,$(1)) $$(abspath $$@)
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
+	rm -f $$($(1)_RESULTS)/3_[456]* $$($(1)_RESULTS)/3_place.*
+	$$(call orfs,$(1)) $$(abspath $$@)
+$$($(1)_RESULTS)/3_6_place_repair_timing.odb: $$($(1)_RESULTS)/3_place.odb
+	rm -f $$($(1)_RESULTS)/3_6_*
+	$$(call orfs,$(1)) $$(abspath $$@)
+endef
+$(eval $(call layout,rs_tile))
+$(eval $(call layout,duckweed_rs))
+
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place top-synth top-floorplan top-global-place top-place
+tile-synth: $(BUILD_DIR)/rs_tile/synth/rs_tile.v
+tile-floorplan: $(rs_tile_RESULTS)/2_floorplan.odb
+tile-global-place: $(rs_tile_RESULTS)/3_3_place_gp.odb
+tile-place: $(rs_tile_RESULTS)/3_6_place_repair_timing.odb
+top-synth: $(BUILD_DIR)/duckweed_rs/synth/duckweed_rs.v
+top-floorplan: $(duckweed_rs_RESULTS)/2_floorplan.odb
+top-global-place: $(duckweed_rs_RESULTS)/3_3_place_gp.odb
+top-place: $(duckweed_rs_RESULTS)/3_6_place_repair_timing.odb
+
+# TILE VIEWS
+# LEF and Liberty of the placed tile, one laypnr session a corner, for the
+# top to place and time its eight instances.
+$(TILE_VIEWS)/rs_tile_ss.lib: $(rs_tile_RESULTS)/3_6_place_repair_timing.odb flow/write_abstract.tcl constraints/rs_tile.func.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/rs_tile.func.sdc > $(@D)/views.sdc
+	for corner in SS TT FF; do \
+	  SCAN_ENABLE_FREE=1 VIEW_CORNER=$$corner VIEW_SDC=$(@D)/views.sdc VIEW_DIR=$(@D) LEVEL_DB=$< \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_abstract.tcl > $(@D)/$$corner.log 2>&1 || exit 1; \
+	done
+$(filter-out %_ss.lib,$(TILE_VIEW_FILES)): $(TILE_VIEWS)/rs_tile_ss.lib
+.PHONY: tile-views
+tile-views: $(TILE_VIEW_FILES)
+
+# PLACED VIEWS
+# DEF and netlist of the tile after global placement, for the checks and
+# sign-off.
+TILE_GP := $(rs_tile_RESULTS)/3_3_place_gp.odb
+$(BUILD_DIR)/rs_tile/global_place.def: $(TILE_GP) flow/write_views.tcl
+	LEVEL_DB=$< LEVEL_DEF=$@ LEVEL_NETLIST=$(@D)/global_place.v \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_views.tcl > $(@D)/write_views.log 2>&1
+
+# EQUIVALENCE
+# eqcheck refuses paths through links and inputs in its working folder, so it
+# runs in the real build folder with its inputs one folder below.
+TILE_EQ := $(shell realpath -m $(BUILD_DIR))/rs_tile/eqcheck
+$(TILE_EQ)/in/ref.v: $(TILE_RTL)
+	mkdir -p $(@D)
+	$(GATESYN) ref --top rs_tile $(foreach lib,$(SS_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(@D)/ref.found -o $@ $(TILE_RTL) > $(@D)/ref.log 2>&1 || (cat $(@D)/ref.log; false)
+
+$(TILE_EQ)/in/netlist.v: $(TILE_GP) tools/eqcheck_netlist.tcl
+	mkdir -p $(@D)
+	LEVEL_DB=$< LEVEL_NETLIST=$@ $(LAYPNR) -exit -no_init -threads $(THREADS) tools/eqcheck_netlist.tcl > $(@D)/netlist.log 2>&1
+
+$(TILE_EQ)/job.yaml: $(TILE_EQ)/in/ref.v $(TILE_EQ)/in/netlist.v $(BUILD_DIR)/rs_tile/synth/rs_tile.v
+	rm -rf $(@D)/in/stages
+	cp -r $(BUILD_DIR)/rs_tile/synth/stages $(@D)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'rs_tile'" \
+	  "verilog_design2_top: 'rs_tile'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SS_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['core_clk']" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 900" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $@
+
+.PHONY: tile-eqcheck
+tile-eqcheck: $(TILE_EQ)/job.yaml
+	cd $(TILE_EQ) && $(EQCHECK) --config job.yaml
+
+# PLACED REPORTS
+# Placed DEF, slow-corner timing with ideal clocks and a global route of each
+# level after placement and its timing repair.
+define placed_reports
+$(BUILD_DIR)/$(1)/place.def: $$($(1)_RESULTS)/3_6_place_repair_timing.odb flow/write_views.tcl
+	LEVEL_DB=$$< LEVEL_DEF=$$@ LEVEL_NETLIST=$$(@D)/place.v \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_views.tcl > $$(@D)/write_place.log 2>&1
+$(BUILD_DIR)/$(1)/reports/place/wns.txt: $$($(1)_RESULTS)/3_6_place_repair_timing.odb flow/report_timing.tcl constraints/$(1).func.sdc
+	mkdir -p $$(@D)
+	LEVEL_DB=$$< LEVEL_SDC=constraints/$(1).func.sdc LEVEL_LIBS='$(2)' REPORT_DIR=$$(@D) \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_timing.tcl > $$(@D).log 2>&1
+	cat $$@ $$(@D)/tns.txt
+$(BUILD_DIR)/$(1)/reports/global_route/congestion.rpt: $$($(1)_RESULTS)/3_6_place_repair_timing.odb flow/global_route.tcl
+	mkdir -p $$(@D)
+	LEVEL_DB=$$< LEVEL_TOP_LAYER=$(3) REPORT_DIR=$$(@D) \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/global_route.tcl > $$(@D).log 2>&1
+	grep -A10 'Final congestion report' $$(@D).log
+endef
+$(eval $(call placed_reports,rs_tile,,M6))
+$(eval $(call placed_reports,duckweed_rs,$(abspath $(TILE_VIEWS))/rs_tile_ss.lib,M7))
+
+.PHONY: tile-reports top-reports
+tile-reports: $(addprefix $(BUILD_DIR)/rs_tile/,place.def reports/place/wns.txt reports/global_route/congestion.rpt)
+top-reports: $(addprefix $(BUILD_DIR)/duckweed_rs/,place.def reports/place/wns.txt reports/global_route/congestion.rpt)
