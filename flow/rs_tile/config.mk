@@ -1,0 +1,34 @@
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+export DESIGN_NAME = rs_tile
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/rs_tile.func.sdc
+export SCAN_ENABLE_FREE = 1
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# FLOORPLAN
+export TILE_UTILIZATION = 52
+export TILE_ASPECT = 2.2
+export TILE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/rs_tile/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/rs_tile/pins.tcl
+# The pins are placed with the floorplan. Later stages must still see
+# FOOTPRINT_TCL, or the flow places them again with its own settings.
+export KEEP_VARS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/rs_tile/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export SCAN_CHAINS = core_clk scan_in[0] scan_out[0] core_clk scan_in[1] scan_out[1]
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
