@@ -255,6 +255,8 @@ module duckweed_rs_tb;
   bit        result_transfer;
   int        fabric_reset_request;
   int        fabric_reset_left;
+  int        fabric_reset_at_wait;
+  int        fabric_reset_length;
   int        master_state;
   bit        data_first;
   bit        error_first;
@@ -262,6 +264,7 @@ module duckweed_rs_tb;
   int        ahb_transfers;
 
   task automatic finish_transfer();
+    fabric_reset_at_wait = 0;
     result_end = env.core_cycle;
     master_state = MASTER_IDLE;
     ahb_hsel = 1'b0;
@@ -314,10 +317,12 @@ module duckweed_rs_tb;
           if (!request_write && ahb_hresp === 1'b0 && $isunknown(ahb_hrdata)) env.fail("AHB: read data unknown");
           finish_transfer();
         end else if (ahb_hreadyout === 1'b0) begin
+          if (ahb_hresp === 1'b1 && error_first) env.fail("AHB: ERROR response held hreadyout low for more than one cycle");
           if (ahb_hresp === 1'b1) error_first = 1'b1;
           else if (ahb_hresp === 1'b0 && error_first) env.fail("AHB: hresp fell inside an ERROR response");
           else if (ahb_hresp !== 1'b0) env.fail("AHB: hresp unknown");
           result_waits++;
+          if (fabric_reset_at_wait > 0 && result_waits == fabric_reset_at_wait) fabric_reset_request = fabric_reset_length;
           if (result_waits > 2000) begin
             env.fail("AHB: transfer never completed");
             finish_transfer();
@@ -371,6 +376,8 @@ module duckweed_rs_tb;
     ahb_finished = 1'b0;
     fabric_reset_request = 0;
     fabric_reset_left = 4;
+    fabric_reset_at_wait = 0;
+    fabric_reset_length = 0;
     master_state = MASTER_IDLE;
     bus_checks_on = 1'b0;
     ahb_transfers = 0;
@@ -433,12 +440,12 @@ module duckweed_rs_tb;
     reg_read(ADDRESS_COUNT_HI);
   endtask
 
+  // The model leaves unjudged whatever the first reset has not yet defined.
   task automatic start_run();
     int release_cycle;
     env.core_reset_hold = 1'b1;
-    ticks(2);
     env.checks_on = 1'b1;
-    ticks(4);
+    ticks(6);
     env.core_reset_hold = 1'b0;
     release_cycle = env.core_cycle + 1;
     while (!env.rename_on) tick();
@@ -856,6 +863,31 @@ module duckweed_rs_tb;
     tick();
     ticks(25);
 
+    // a flush group allocated in the cycle of an older load's grant broadcast, on that load's tag
+    // (once removing nothing, once removing a younger micro-op in transit)
+    while (!env.model.empty()) tick();
+    load = env.put_op(0, 1, 1'b1);
+    tick();
+    tick();
+    env.put_flush(env.next_age);
+    void'(env.put_op(1, 0, 1'b0, load));
+    void'(env.put_op(2, 1, 1'b1, load, load));
+    tick();
+    ticks(20);
+    gate = env.take_tag();
+    load = env.put_op(4, 1, 1'b1);
+    tick();
+    target = env.next_age;
+    void'(env.put_op(5, 0, 1'b0, gate));
+    tick();
+    env.put_flush(target);
+    void'(env.put_op(4, 1, 1'b1, load));
+    void'(env.put_op(6, 0, 1'b0, 0, load));
+    tick();
+    ticks(20);
+    env.wake_gate(gate);
+    ticks(4);
+
     // back-to-back flushes, a flush without slots and one that removes nothing
     gate = env.take_tag();
     for (int queue = 0; queue < 4; queue++) begin
@@ -893,6 +925,7 @@ module duckweed_rs_tb;
 
     env.require_seen(SEEN_FLUSH_IN_TRANSIT, "flush of micro-ops in transit");
     env.require_seen(SEEN_FLUSH_GROUP, "slots that arrive with the flush");
+    env.require_seen(SEEN_FLUSH_GROUP_CAST, "grant broadcast on the tag of a flush group's slot");
     env.require_seen(SEEN_FLUSH_SHADOW, "flush of issued entries in a shadow");
     env.require_seen(SEEN_GRANT_FLUSHED, "grant of a removed entry");
     env.require_seen(SEEN_GRANT_OLDER_FLUSH, "grant of an older entry in a flush cycle");
@@ -1131,6 +1164,15 @@ module duckweed_rs_tb;
     reg_read(12'h000);
     reg_read(12'h004);
 
+    // only bits 15:0 of the write data are stored
+    reg_write(ADDRESS_COUNT_EN, 32'hFFFF_0000);
+    reg_read(ADDRESS_COUNT_EN);
+    reg_write(ADDRESS_COUNT_EN, 32'h8001_0006);
+    reg_read(ADDRESS_COUNT_EN);
+    reg_write(ADDRESS_COUNT_EN, 32'h0);
+    reg_write(ADDRESS_STATUS, 32'hFFFF_FF00);
+    reg_read(ADDRESS_STATUS);
+
     // counters under traffic
     env.traffic_profile();
     env.noise_wake_percent = 10;
@@ -1138,6 +1180,7 @@ module duckweed_rs_tb;
     reg_write(ADDRESS_COUNT_CLEAR, 32'hFFFF);
     reg_write(ADDRESS_COUNT_EN, 32'hFFFF);
     ticks(150);
+    reg_write(ADDRESS_COUNT_CLEAR, 32'hFFFF_0000);
     read_all_counters();
     reg_write(ADDRESS_COUNT_EN, 32'h0);
     read_all_counters();
@@ -1176,6 +1219,7 @@ module duckweed_rs_tb;
   task automatic run_reset_core();
     int release_cycle;
     env.quiet_profile();
+    env.attempt_always = 1'b1;
     start_run();
     env.traffic_profile();
     reg_write(ADDRESS_COUNT_EN, 32'h00FF);
@@ -1246,11 +1290,41 @@ module duckweed_rs_tb;
     reg_write(ADDRESS_COUNT_EN, 32'hFFFF);
     ticks(150);
     read_all_counters();
+    env.require_seen(SEEN_RESET_GRANT, "grant in the first two cycles of a reset");
     finish_run();
   endtask
 
+  // A write cut by a fabric reset either takes effect whole or not at all, and the read that follows in the
+  // first cycle after the reset shows which.
+  task automatic abandoned_write(bit [31:0] value);
+    int        write_start;
+    bit [15:0] earlier;
+    earlier = env.count_enable;
+    if (fabric_reset_at_wait == 0) begin
+      ahb_post(1'b1, ADDRESS_COUNT_EN, value);
+      while (!result_started) tick();
+      tick();
+      fabric_reset_request = 5;
+    end else begin
+      ahb_post(1'b1, ADDRESS_COUNT_EN, value);
+    end
+    ahb_wait();
+    write_start = result_start;
+    if (!result_abandoned) begin
+      check_okay("write of COUNT_EN");
+      env.apply_write(ADDRESS_COUNT_EN, value, result_start, result_end);
+      reg_read(ADDRESS_COUNT_EN);
+    end else begin
+      ahb_transfer(1'b0, ADDRESS_COUNT_EN, '0);
+      check_okay("read of COUNT_EN after a fabric reset");
+      if (result_data == {16'b0, value[15:0]}) env.apply_enable(value[15:0], write_start - 3, result_end + 3);
+      else if (result_data != {16'b0, earlier}) begin
+        env.fail($sformatf("AHB: COUNT_EN reads %h after an abandoned write of %h over %h", result_data, value, earlier));
+      end
+    end
+  endtask
+
   task automatic run_reset_fabric();
-    int write_start;
     env.quiet_profile();
     start_run();
     env.traffic_profile();
@@ -1267,21 +1341,23 @@ module duckweed_rs_tb;
     read_all_counters();
 
     // reset during a write of COUNT_EN
-    ahb_post(1'b1, ADDRESS_COUNT_EN, 32'h00F0);
-    while (!result_started) tick();
-    tick();
-    fabric_reset_request = 5;
-    ahb_wait();
-    write_start = result_start;
-    if (!result_abandoned) begin
-      check_okay("write of COUNT_EN");
-      env.apply_write(ADDRESS_COUNT_EN, 32'h00F0, result_start, result_end);
+    abandoned_write(32'hC3A5_00F0);
+    read_all_counters();
+
+    // a reset at each wait state of a read and of a write, with the next transfer in the first cycle after
+    for (int point = 1; point <= 12; point++) begin
+      fabric_reset_length = 1 + point % 3;
+      fabric_reset_at_wait = point;
+      ahb_post(1'b0, ADDRESS_CONFIG, '0);
+      ahb_wait();
+      if (!result_abandoned) begin
+        check_okay("read of CONFIG");
+        env.check_register(ADDRESS_CONFIG, result_data, result_start, result_end);
+      end
       reg_read(ADDRESS_COUNT_EN);
-    end else begin
-      ahb_transfer(1'b0, ADDRESS_COUNT_EN, '0);
-      check_okay("read of COUNT_EN after a fabric reset");
-      if (result_data == 32'h00F0) env.apply_enable(16'h00F0, write_start - 3, result_end + 3);
-      else if (result_data != 32'h5A5A) env.fail($sformatf("AHB: COUNT_EN reads %h after an abandoned write", result_data));
+      fabric_reset_length = 1 + (point + 1) % 3;
+      fabric_reset_at_wait = point;
+      abandoned_write({16'(point * 32'h1357), env.count_enable ^ 16'(32'h0F0F * point + 1)});
     end
     read_all_counters();
 

@@ -84,7 +84,9 @@ package rs_bench_pkg;
   localparam int SEEN_GRANT_OLDER_FLUSH = 22;
   localparam int SEEN_WRAP_MISMATCH     = 23;
   localparam int SEEN_FLUSH_GROUP       = 24;
-  localparam int SEEN_COUNT             = 25;
+  localparam int SEEN_FLUSH_GROUP_CAST  = 25;
+  localparam int SEEN_RESET_GRANT       = 26;
+  localparam int SEEN_COUNT             = 27;
 
   function automatic bit younger_or_same(bit [9:0] age, bit [9:0] reference);
     bit [9:0] distance;
@@ -158,7 +160,12 @@ package rs_bench_pkg;
     bit        store_pending [64];
     issue_t    issue [8];
     int        credit [8];
+    int        credit_stage [8];   // tile count, on credit_count one cycle later
     int        since_reset;
+    int        reset_age;
+    bit        reset_n_previous;
+    bit        issue_known;
+    bit        credit_known;
     bit [7:0]  status;
 
     // inputs of the cycle
@@ -197,6 +204,12 @@ package rs_bench_pkg;
       capacity = 32;
       slots = 8;
       since_reset = 0;
+
+      // Power-up counts as a reset whose first low cycle was cycle 0, before the first step.
+      reset_age = 1;
+      reset_n_previous = 1'b0;
+      issue_known = 1'b0;
+      credit_known = 1'b0;
       for (int n = 0; n < SEEN_COUNT; n++) seen[n] = 0;
       for (int tag = 0; tag < 256; tag++) begin
         tag_wake[tag] = 0;
@@ -239,6 +252,7 @@ package rs_bench_pkg;
         held_slot[tile] = '0;
         issue[tile] = '0;
         credit[tile] = 0;
+        credit_stage[tile] = 0;
       end
       held_flush = 1'b0;
       held_flush_age = '0;
@@ -276,12 +290,13 @@ package rs_bench_pkg;
     endfunction
 
     // ready bit and mask of a source at the end of the cycle, as {ready, mask}
-    function bit [48:0] next_source(bit [7:0] tag, bit ready, bit [47:0] mask, bit killed);
+    function bit [48:0] next_source(bit [7:0] tag, bit ready, bit [47:0] mask, bit killed,
+                                    bit casts = 1'b1);
       if (tag_wake[tag]) begin
         if (killed) seen[SEEN_WAKE_AND_KILL]++;
         return {1'b1, 48'b0};
       end
-      if (tag_cast[tag]) begin
+      if (casts && tag_cast[tag]) begin
         if (ready) seen[SEEN_RECAPTURE]++;
         return {1'b1, tag_mask[tag]};
       end
@@ -345,6 +360,8 @@ package rs_bench_pkg;
       bit [5:0]  pointer_index;
       bit        table_hit;
       bit        group_hit;
+      bit        starting;
+      bit        casts;
 
       left_serial.delete();
       removed_serial.delete();
@@ -361,13 +378,22 @@ package rs_bench_pkg;
       for (int slot = 0; slot < slots; slot++) slot_age[slot] = '0;
 
       // reset and the start-up cycles
-      if (!in_reset_n || since_reset < 4) begin
+      // The block sees a reset from the cycle after its first low cycle. Grants of cycles 0 and 1 of a reset
+      // reach issue_ as usual, the issue register of cycle 3 is not defined, and the start-up credits come in
+      // cycle 4 after the release.
+      if (!in_reset_n && reset_n_previous) reset_age = 0;
+      reset_n_previous = in_reset_n;
+      starting = !in_reset_n || since_reset < 4;
+      if (starting && reset_age >= 2) begin
         clear_core();
+        issue_known = reset_age >= 3;
+        credit_known = 1'b1;
         if (in_reset_n && since_reset == 3) begin
           for (int queue = 0; queue < 8; queue++) credit[queue] = depth;
         end
         capture_edges();
         since_reset = in_reset_n ? since_reset + 1 : 0;
+        if (reset_age < 1000) reset_age++;
         widest_span = 0;
         return;
       end
@@ -573,15 +599,20 @@ package rs_bench_pkg;
           fresh.barrier = slot_barrier[slot];
           fresh.src1_ready = held_slot[slot].src1_ready;
           fresh.src2_ready = held_slot[slot].src2_ready;
+          casts = !flush;
           if (tag_wake[fresh.src1_tag] || tag_wake[fresh.src2_tag]) seen[SEEN_ALLOC_WAKE]++;
-          if (tag_cast[fresh.src1_tag] || tag_cast[fresh.src2_tag]) seen[SEEN_ALLOC_CAST]++;
-          if (tag_wake[fresh.src1_tag] || tag_cast[fresh.src1_tag]) begin
-            source = next_source(fresh.src1_tag, fresh.src1_ready, 48'b0, 1'b0);
+          if (casts && (tag_cast[fresh.src1_tag] || tag_cast[fresh.src2_tag])) seen[SEEN_ALLOC_CAST]++;
+          if (!casts && ((tag_cast[fresh.src1_tag] && !tag_wake[fresh.src1_tag] && !fresh.src1_ready)
+                         || (tag_cast[fresh.src2_tag] && !tag_wake[fresh.src2_tag] && !fresh.src2_ready))) begin
+            seen[SEEN_FLUSH_GROUP_CAST]++;
+          end
+          if (tag_wake[fresh.src1_tag] || (casts && tag_cast[fresh.src1_tag])) begin
+            source = next_source(fresh.src1_tag, fresh.src1_ready, 48'b0, 1'b0, casts);
             fresh.src1_ready = source[48];
             fresh.src1_mask = source[47:0];
           end
-          if (tag_wake[fresh.src2_tag] || tag_cast[fresh.src2_tag]) begin
-            source = next_source(fresh.src2_tag, fresh.src2_ready, 48'b0, 1'b0);
+          if (tag_wake[fresh.src2_tag] || (casts && tag_cast[fresh.src2_tag])) begin
+            source = next_source(fresh.src2_tag, fresh.src2_ready, 48'b0, 1'b0, casts);
             fresh.src2_ready = source[48];
             fresh.src2_mask = source[47:0];
           end
@@ -621,23 +652,29 @@ package rs_bench_pkg;
       end
 
       // status, credits and issue registers
+      // The count of the first cycle of a reset would show in cycle 2, where credit_count is already zero.
       status = status & ~in_status_clear;
       for (tile = 0; tile < tiles; tile++) begin
         if (drops[tile] != 0) status[tile] = 1'b1;
         event_count[14] += drops[tile];
-        credit[tile] = gone[tile] + drops[tile];
+        credit[tile] = credit_stage[tile];
+        credit_stage[tile] = starting ? 0 : gone[tile] + drops[tile];
         issue[tile] = next_issue[tile];
+      end
+      if (starting) begin
+        credit_known = 1'b1;
+        for (tile = 0; tile < tiles; tile++) if (next_issue[tile].valid) seen[SEEN_RESET_GRANT]++;
       end
 
       // dispatch register and age counter
       age_counter = base + 10'(valid_slots);
       for (int slot = 0; slot < slots; slot++) begin
-        held_slot[slot] = in_slot[slot];
-        if (in_slot[slot].valid) event_count[8]++;
+        held_slot[slot] = starting ? slot_t'(0) : in_slot[slot];
+        if (held_slot[slot].valid) event_count[8]++;
       end
-      held_flush = in_flush;
+      held_flush = !starting && in_flush;
       held_flush_age = in_flush_age;
-      event_count[9] = int'(in_flush);
+      event_count[9] = int'(held_flush);
 
       // widest age span among queued micro-ops
       widest_span = 0;
@@ -652,7 +689,9 @@ package rs_bench_pkg;
       if (widest_span > 8 * depth) seen[SEEN_SPAN_WIDE]++;
 
       capture_edges();
-      if (since_reset < 1000000) since_reset++;
+      if (starting) since_reset = in_reset_n ? since_reset + 1 : 0;
+      else if (since_reset < 1000000) since_reset++;
+      if (reset_age < 1000) reset_age++;
 
       foreach (tag_touched[n]) begin
         tag_wake[tag_touched[n]] = 1'b0;
@@ -817,6 +856,9 @@ package rs_bench_pkg;
     bit [9:0]  directed_flush_age;
     bit        directed_pending;
     slot_t     attempt_slot [$];
+    bit        attempt_flush;
+    bit [9:0]  attempt_flush_age;
+    bit        attempt_always;
 
     // figures
     int        dispatch_to_issue_best;
@@ -1232,7 +1274,7 @@ package rs_bench_pkg;
 
     function void check_outputs(design_outputs_t out);
       issue_t expected;
-      for (int pipe = 0; pipe < 8; pipe++) begin
+      for (int pipe = 0; pipe < 8 && model.issue_known; pipe++) begin
         expected = model.issue[pipe];
         if (out.issue_valid[pipe] !== expected.valid) begin
           fail($sformatf("issue_valid[%0d] is %b, model %b (model age %0d, design age %0d)", pipe,
@@ -1250,13 +1292,13 @@ package rs_bench_pkg;
           compare_field("mask", pipe, 64'(out.issue_mask[32 * pipe +: 32]), 64'(expected.mask));
         end
       end
-      for (int queue = 0; queue < 8; queue++) begin
+      for (int queue = 0; queue < 8 && model.credit_known; queue++) begin
         if (out.credit_count[6 * queue +: 6] !== 6'(model.credit[queue])) begin
           fail($sformatf("credit_count[%0d] is %0d, model %0d", queue, out.credit_count[6 * queue +: 6],
                          model.credit[queue]));
         end
       end
-      if (fill_ticks >= 3 && out.fill_out_valid !== fill_stage2_valid) begin
+      if (fill_ticks >= 1 && out.fill_out_valid !== fill_stage2_valid) begin
         fail($sformatf("fill_out_valid is %b, expected %b", out.fill_out_valid, fill_stage2_valid));
       end
       if (fill_stage2_known && out.fill_out_data !== fill_stage2_data) begin
@@ -1346,10 +1388,12 @@ package rs_bench_pkg;
       end
     endfunction
 
+    // The count of entries that left in the cycle before the reset still comes, in its second cycle.
     function void env_core_reset();
       if (rename_on || rob_count != 0) begin
         for (int queue = 0; queue < 8; queue++) begin
-          lost_at_reset[queue] += sent_epoch[queue] + longint'(depth) - returned_epoch[queue];
+          lost_at_reset[queue] += sent_epoch[queue] + longint'(depth) - returned_epoch[queue]
+                                  - longint'(model.credit_stage[queue]);
           sent_epoch[queue] = 0;
           returned_epoch[queue] = 0;
         end
@@ -1358,6 +1402,7 @@ package rs_bench_pkg;
       reset_pipes();
       reset_registers();
       attempt_slot.delete();
+      attempt_flush = 1'b0;
     endfunction
 
     function void accept_credits();
@@ -1432,8 +1477,12 @@ package rs_bench_pkg;
         cycle_flush_age = 10'(rng.word());
       end
       if (!rename_on) begin
+        if (attempt_always) attempt_dispatch();
         for (int n = 0; n < attempt_slot.size() && n < 8; n++) cycle_slot[n] = attempt_slot[n];
+        cycle_flush = attempt_flush;
+        if (attempt_flush) cycle_flush_age = attempt_flush_age;
         attempt_slot.delete();
+        attempt_flush = 1'b0;
         return;
       end
       if (credit_same_cycle) accept_credits();
@@ -1667,6 +1716,7 @@ package rs_bench_pkg;
 
     int        counter_mode [16];
     longint    counter_base [16];
+    longint    counter_spread [16];   // base known within base..base+spread
     int        counter_from_low [16];
     int        counter_from_high [16];
     int        counter_to_low [16];
@@ -1677,6 +1727,7 @@ package rs_bench_pkg;
       for (int n = 0; n < 16; n++) begin
         counter_mode[n] = COUNTER_EXACT;
         counter_base[n] = 0;
+        counter_spread[n] = 0;
       end
       count_enable = '0;
     endfunction
@@ -1696,7 +1747,7 @@ package rs_bench_pkg;
       for (int from = from_low; from <= from_high; from++) begin
         for (int to = (to_low > from ? to_low : from); to <= to_high; to++) begin
           low = counter_base[counter] + sum_at(counter, to, 0) - sum_at(counter, from, 0);
-          high = low + sum_at(counter, to, 1) - sum_at(counter, from, 1);
+          high = low + sum_at(counter, to, 1) - sum_at(counter, from, 1) + counter_spread[counter];
           if (value >= low && value <= high) return 1'b1;
         end
       end
@@ -1713,7 +1764,8 @@ package rs_bench_pkg;
       if (address < ADDRESS_COUNT_HI) begin
         counter = int'(address[5:2]);
         case (counter_mode[counter])
-          COUNTER_EXACT: found = longint'(value) == counter_base[counter];
+          COUNTER_EXACT: found = longint'(value) >= counter_base[counter]
+                                 && longint'(value) <= counter_base[counter] + counter_spread[counter];
           COUNTER_RUNNING: found = counter_fits(counter, counter_from_low[counter], counter_from_high[counter],
                                                 low, high, longint'(value));
           default: begin
@@ -1722,6 +1774,7 @@ package rs_bench_pkg;
             if (found) begin
               counter_mode[counter] = COUNTER_EXACT;
               counter_base[counter] = longint'(value);
+              counter_spread[counter] = 0;
             end
           end
         endcase
@@ -1745,10 +1798,30 @@ package rs_bench_pkg;
       if (!found) fail($sformatf("AHB: read of %h gave %h", address, value));
     endfunction
 
+    // A counter enabled again before it was read keeps the range of its frozen value as its base.
+    function void frozen_range(int counter);
+      longint low;
+      longint high;
+      longint least;
+      longint most;
+      least = -1;
+      most = -1;
+      for (int from = counter_from_low[counter]; from <= counter_from_high[counter]; from++) begin
+        for (int to = (counter_to_low[counter] > from ? counter_to_low[counter] : from); to <= counter_to_high[counter]; to++) begin
+          low = counter_base[counter] + sum_at(counter, to, 0) - sum_at(counter, from, 0);
+          high = low + sum_at(counter, to, 1) - sum_at(counter, from, 1) + counter_spread[counter];
+          if (least < 0 || low < least) least = low;
+          if (most < 0 || high > most) most = high;
+        end
+      end
+      counter_base[counter] = least;
+      counter_spread[counter] = most - least;
+    endfunction
+
     function void apply_enable(bit [15:0] enable, int low, int high);
       for (int n = 0; n < 16; n++) begin
         if (enable[n] && !count_enable[n]) begin
-          if (counter_mode[n] == COUNTER_FROZEN) fail("bench: counter enabled again before it was read");
+          if (counter_mode[n] == COUNTER_FROZEN) frozen_range(n);
           counter_mode[n] = COUNTER_RUNNING;
           counter_from_low[n] = low;
           counter_from_high[n] = high;
@@ -1772,6 +1845,7 @@ package rs_bench_pkg;
           for (int n = 0; n < 16; n++) begin
             if (value[n]) begin
               counter_base[n] = 0;
+              counter_spread[n] = 0;
               if (count_enable[n]) begin
                 counter_mode[n] = COUNTER_RUNNING;
                 counter_from_low[n] = low;
@@ -1872,9 +1946,12 @@ package rs_bench_pkg;
              && pipe_ops.size() == 0 && retire_queue.size() == 0 && !directed_pending;
     endfunction
 
+    // Eight loads and a flush that would remove every queued micro-op, none of which the block may take.
     function void attempt_dispatch();
       slot_t slot;
       attempt_slot.delete();
+      attempt_flush = 1'b1;
+      attempt_flush_age = model.age_counter - 10'd400;
       for (int n = 0; n < 8; n++) begin
         slot = '0;
         slot.valid = 1'b1;
@@ -1923,6 +2000,9 @@ package rs_bench_pkg;
       mismatches = 0;
       failed = 1'b0;
       breach_allowed = 1'b0;
+      attempt_flush = 1'b0;
+      attempt_flush_age = '0;
+      attempt_always = 1'b0;
       depth = 0;
       startups = 0;
       serial_next = '0;
