@@ -55,9 +55,13 @@ module rs_ahb_core
   logic [31:0]       read_mux;
 
   // HANDSHAKE
+  // The request synchronizer has no reset. After a core reset it must show
+  // the real level of the request at once; cleared flops would pass for a
+  // low request and let a transfer that the fabric side has already ended
+  // with an error act on the freshly reset registers.
   sync_bit u_req_sync (
     .clk   (core_clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (req),
     .q     (req_seen)
   );
