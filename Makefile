@@ -1,0 +1,64 @@
+# Duckweed-RS build. Every result is rebuilt from the committed sources.
+BUILD_DIR ?= build
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+VERILATOR ?= verilator
+PYTHON ?= python3
+
+.PHONY: all sim model lint ci ci-frontend ci-tile-place ci-equivalence ci-early ci-floorplan signoff clean
+all: tile-place top-place
+
+include tools/tools.mk
+-include tools/sim.mk
+-include model/model.mk
+
+# SIMULATION IN VERILATOR
+# The same build and runs as sign-off's bench check, with the project's own
+# model of the kit's clock gate.
+BENCH_RUNS := workload idle partial cancel flush barrier reset_core reset_fabric breach ahb random1 random2
+SIM_DIR := $(BUILD_DIR)/sim
+bench_plusargs = $(if $(filter random1,$(1)),+test=random +seed=1,$(if $(filter random2,$(1)),+test=random +seed=2,+test=$(1)))
+RTL_FILES := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('designs/duckweed_rs.json'))['files']))")
+BENCH_FILES := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('designs/duckweed_rs.json'))['bench']['files']))")
+
+$(SIM_DIR)/obj/Vduckweed_rs_tb: $(RTL_FILES) $(BENCH_FILES) tb/cells/ICGx1_ASAP7_75t_R.sv
+	mkdir -p $(SIM_DIR)
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module duckweed_rs_tb \
+	  --timescale 1ns/1ps -Mdir $(SIM_DIR)/obj tb/cells/ICGx1_ASAP7_75t_R.sv $(RTL_FILES) $(BENCH_FILES) \
+	  > $(SIM_DIR)/build.log 2>&1 || (tail -30 $(SIM_DIR)/build.log; false)
+
+sim: $(SIM_DIR)/obj/Vduckweed_rs_tb
+	@pass=0; fail=0; \
+	for run in $(BENCH_RUNS); do \
+	  case $$run in random1) args="+test=random +seed=1";; random2) args="+test=random +seed=2";; *) args="+test=$$run";; esac; \
+	  $(SIM_DIR)/obj/Vduckweed_rs_tb $$args +period_ns=1.06667 > $(SIM_DIR)/$$run.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(SIM_DIR)/$$run.log | tail -1)" = "BENCH PASS" ]; then pass=$$((pass+1)); echo "$$run: pass"; \
+	  else fail=$$((fail+1)); echo "$$run: FAIL"; grep -m3 -E "BENCH FAIL|Error|error" $(SIM_DIR)/$$run.log; fi; \
+	done; \
+	grep -h FIGURE $(SIM_DIR)/*.log; \
+	echo "$$pass passed, $$fail failed"; [ $$fail -eq 0 ]
+
+# CONTINUOUS INTEGRATION
+ci: ci-frontend ci-tile-place ci-equivalence ci-early ci-floorplan
+
+ci-frontend:
+	$(SIGNOFF) run signoff/duckweed_rs.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci-top
+	$(SIGNOFF) run signoff/rs_tile.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD_DIR)/signoff/ci-tile
+
+ci-tile-place: $(BUILD_DIR)/rs_tile/global_place.def
+
+ci-equivalence: tile-eqcheck
+
+ci-early: $(BUILD_DIR)/rs_tile/global_place.def top-synth
+	$(SIGNOFF) run signoff/rs_tile.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/rs_tile/global_place.def
+	$(SIGNOFF) run signoff/duckweed_rs.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/duckweed_rs/synth/duckweed_rs.v
+
+ci-floorplan: $(BUILD_DIR)/rs_tile/global_place.def
+	scripts/check_floorplan.sh rs_tile $(BUILD_DIR)/rs_tile/global_place.def
+	cp $(BUILD_DIR)/rs_tile/global_place.def $(BUILD_DIR)/rs_tile/pin_off_edge.def
+	bash tests/faults/tile_pin_off_edge.sh $(BUILD_DIR)/rs_tile/pin_off_edge.def
+	! scripts/check_floorplan.sh rs_tile $(BUILD_DIR)/rs_tile/pin_off_edge.def > $(BUILD_DIR)/rs_tile/pin_off_edge.log 2>&1
+	grep FAIL $(BUILD_DIR)/rs_tile/pin_off_edge.log
+
+clean:
+	rm -rf $(BUILD_DIR)/*
