@@ -5,20 +5,25 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Findings R1 to
 R11 come from that review. A second review of the same kind followed once
 the pipeline, the resets and the gating were worked out cycle by cycle, and
-gave S1 to S6. Every finding was fixed in the plan, and the fixes are part
-of the specification and the Duckweed-RS interface. Later work that changes
-the architecture is reviewed in the same way and added here.
+gave S1 to S6. W1 was found while the specification was written. Every
+finding was fixed in the plan, and the fixes are part of the specification
+and the Duckweed-RS interface. Later work that changes the architecture is
+reviewed in the same way and added here.
+
+The last column gives what has been run. Testbench results are at commit
+d1e0195, where all twelve runs pass in Verilator and in the four-state
+simulator. Layout results are from Run 02 (first placement of both levels).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 29 18 10
+   :widths: 5 27 7 27 16 18
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
-     - status
+     - result
    * - R1
      - With the tag compare in the select cycle (tag fan-out to 48
        comparators, 9-bit compare, 16-way OR, ready, eligible, age matrix
@@ -30,7 +35,8 @@ the architecture is reviewed in the same way and added here.
        ``wake_`` is registered at the east edge first.
      - placed timing of ``rs_tile`` at SS with scan, gates, OCV and
        uncertainty, then sign-off timing
-     - to be run
+     - ``rs_tile`` meets +7.7 ps after placement repair at SS in Run 02.
+       Sign-off timing not run.
    * - R2
      - The fill bus, the broadcasts and the allocation buses of four tiles
        came to some 1,850 wires beside the crossbar. On M4 and M6 alone the
@@ -38,11 +44,11 @@ the architecture is reviewed in the same way and added here.
        1.3.
      - serious
      - The allocation buses are counted. ``disp_`` and ``credit_`` sit over
-       the middle columns. A cell-free band lets M2 carry the fill bus, so
-       the spine is near 45 um. Tiles are 1:2.2 and the aspect is held at
-       most 1.2.
+       the middle columns. A cell-free band lets M2 carry the fill bus. Tiles
+       are 1:2.2 and the aspect is held at most 1.2.
      - floorplan check in CI, global route of the top without overflow
-     - to be run
+     - Open. The floorplan of Run 02 has a 55.62 um spine and an aspect of
+       1.176, but the top's global route overflows by 80,337.
    * - R3
      - An ``stq_`` event arriving at 530 ps reached the root gate enable
        near 745 ps, while the root gate, which sees the clock about 340 ps
@@ -52,7 +58,8 @@ the architecture is reviewed in the same way and added here.
        tile enables use registered valids only. Port payload registers are
        gated locally by their own valid.
      - gating checks in placed and signed-off timing at SS, both levels
-     - to be run
+     - Gate enables are timed in the placement runs. No gating check failed
+       in Run 02. Clock trees are not built yet.
    * - R4
      - Random ``wake_`` traffic in the idle run changed the wakeup
        registers every cycle and kept every gate open by the plan's enable
@@ -61,11 +68,11 @@ the architecture is reviewed in the same way and added here.
      - serious
      - Root and tile gates open only for a valid entry, a micro-op in
        transit or a pending flush, and in reset (S5). External events never
-       open them. An empty tile holds its broadcast inputs at zero. The
+       open them. An idle tile holds its broadcast inputs at zero. The
        hold of the ``wake_`` registers was replaced by S1.
      - power-ratio script on the routed netlists of both levels with
        ``test=workload``, ``test=idle`` and ``test=partial``
-     - to be run
+     - not run yet
    * - R5
      - With VDD and VSS alternating on a 50 um grid, the bumps of one rail
        are 100 um apart. A grid fed at one point for each bump had read
@@ -77,7 +84,7 @@ the architecture is reviewed in the same way and added here.
        for the tile and 2.1% for the top, 2.4% at full load and 3% at 1.25
        times.
      - sign-off IR at both levels with the bump sources
-     - to be run
+     - not run yet
    * - R6
      - Load L granted in t, cancel applied five cycles later in the plan. A
        dependent D granted the cycle before broadcast with L's bit in its
@@ -91,7 +98,7 @@ the architecture is reviewed in the same way and added here.
        reports a cancel for every load it drops. S2 moved the apply cycle
        and set the encodings.
      - pipeline model with the chain L, D, E across tiles, ``test=cancel``
-     - to be run
+     - ``test=cancel`` passes. Pipeline model (to be run).
    * - R7
      - At ``DEPTH`` 30 and above the full-load run holds 8 ``DEPTH`` + 16
        live micro-ops, at least half of 512, and a flush with 9-bit tags
@@ -99,9 +106,9 @@ the architecture is reviewed in the same way and added here.
      - serious
      - Age tags are 10 bits, and the testbench asserts that fewer than 512
        memory micro-ops are live.
-     - ``test=flush`` at the largest span the chosen ``DEPTH`` allows, the
+     - ``test=flush`` at an age span beyond eight full queues, the
        assertion in every run
-     - to be run
+     - ``test=flush`` passes, and the assertion holds in all twelve runs.
    * - R8
      - A flush arrived with two slots for queue 2, both were removed in
        transit without a credit, and after eight such flushes rename could
@@ -113,7 +120,8 @@ the architecture is reviewed in the same way and added here.
        wakeup.
      - message model, ``test=flush``, credit balance at the end of every
        run
-     - to be run
+     - ``test=flush`` passes, and the credit balance holds in all twelve
+       runs. Message model (to be run).
    * - R9
      - Two synchronizers on one asynchronous deassertion released rename a
        cycle after the block, and the start-up credits arrived while rename
@@ -122,9 +130,9 @@ the architecture is reviewed in the same way and added here.
      - Both resets are synchronous to their clocks at the ports, so rename
        and the block leave reset on the same edge. The credits follow the
        internal reset pipeline and appear in cycle 4.
-     - ``test=reset_core`` with a dispatch in the first cycle slots are
-       taken, credit balance
-     - to be run
+     - ``test=reset_core`` with dispatch attempts up to the first cycle
+       slots are taken, credit balance
+     - ``test=reset_core`` passes.
    * - R10
      - A write in the first cycle after a fabric reset met a slave still
        held by its synchronizer and was lost. A counter write caught by a
@@ -137,7 +145,10 @@ the architecture is reviewed in the same way and added here.
        after it has seen the request low. S4 set the core reset crossing.
      - ``test=reset_fabric``, ``test=reset_core``, ``test=ahb``, sign-off
        clock-domain crossing check
-     - to be run
+     - ``test=reset_core``, ``test=reset_fabric`` and ``test=ahb`` pass.
+       The one-cycle core reset during a ``COUNT_EN`` write found a fault,
+       fixed in commit d1e0195 by taking the request synchronizer out of
+       reset. Clock-domain crossing check not run.
    * - R11
      - Three micro-ops to one queue in a cycle, or a dispatch without a
        credit, dropped a micro-op or overwrote an entry without a trace.
@@ -146,7 +157,8 @@ the architecture is reviewed in the same way and added here.
        credit is returned, and the queue's sticky bit in ``STATUS`` is set.
      - ``test=breach`` reading ``STATUS`` over AHB, the assertion that it
        stays clear in every other run
-     - to be run
+     - ``test=breach`` passes, and ``STATUS`` stays clear in the other
+       eleven runs.
    * - S1
      - The ``wake_`` registers were held while the block was empty. A
        ``wake_`` in the cycle in which its dependent was dispatched into an
@@ -154,11 +166,15 @@ the architecture is reviewed in the same way and added here.
        never came again.
      - serious
      - The ``wake_`` registers capture every cycle, tags gated by their
-       own valid. Toggling is suppressed after them, by ``block_active`` in
-       the top and ``busy | alloc0_valid`` in each tile, and a micro-op in
-       transit counts as activity.
-     - ``test=random`` (both seeds), ``test=idle`` for the power ratio
-     - to be run
+       own valid. Toggling is suppressed after them. The top holds the
+       lanes at zero unless a tile was busy in the previous cycle or a
+       slot is in transit, each tile's entry comparators see them behind
+       a registered ``busy``, and the allocation comparators see them
+       gated only by ``alloc0_valid``.
+     - ``test=idle`` and ``test=partial``, which end with a ``wake_`` in
+       the cycle of the first dispatch into an empty block, ``test=idle``
+       for the power ratio
+     - ``test=idle`` and ``test=partial`` pass. Power ratio not run yet.
    * - S2
      - The cancel passes the east-edge register and the tile register, so
        it is applied six cycles after the grant. With five ages in the mask
@@ -169,7 +185,8 @@ the architecture is reviewed in the same way and added here.
        bits) and broadcasts ages 3 to 6 (32 bits) with the own bit implied.
      - pipeline model, which also checks that stored age-1 and broadcast
        age-2 bits never occur, ``test=cancel``
-     - to be run
+     - ``test=cancel`` passes, with the apply cycle six cycles after the
+       grant. Pipeline model (to be run).
    * - S3
      - A store removed by a flush never resolves or retires, so its table
        entry stayed pending. A later load naming that pointer, which the
@@ -178,8 +195,8 @@ the architecture is reviewed in the same way and added here.
      - The table keeps each store's age. A flush clears pending for every
        removed store before the loads of the flush's group and later look
        up.
-     - ``test=barrier``, ``test=flush``, message model
-     - to be run
+     - ``test=barrier`` (loads naming a flushed store), message model
+     - ``test=barrier`` passes. Message model (to be run).
    * - S4
      - Used directly, the core reset changed the slave's state between
        fabric clock edges, since its assertion is asynchronous. A reset of
@@ -191,19 +208,19 @@ the architecture is reviewed in the same way and added here.
        holding register has no reset.
      - ``test=reset_core`` during AHB reads and writes, sign-off
        clock-domain crossing check
-     - to be run
+     - ``test=reset_core`` passes. Clock-domain crossing check not run.
    * - S5
      - Root and tile gates opened only for valid entries, micro-ops in
        transit or a flush. After power-up, or a reset of an idle block,
        they stayed closed, and the gated registers never took their
        synchronous reset.
      - serious
-     - Both gates are forced open from reset assertion until the last
-       reset stage has released, by reset flops on branches that the gates
-       do not stop.
+     - Both gates are forced open in reset, by reset flops on branches that
+       the gates do not stop, until the tiles have left reset.
      - ``test=reset_core`` from idle and busy, the four-state simulation
        after reset
-     - to be run
+     - ``test=reset_core`` passes in both simulators. The four-state
+       check script is not written yet.
    * - S6
      - With the fill stages on the core reset, a core reset of the block
        alone dropped the beats that the load-store unit was sending through
@@ -214,12 +231,28 @@ the architecture is reviewed in the same way and added here.
        its valid low in its own reset.
      - ``test=reset_core`` with beats during and right after reset, the
        four-state simulation
-     - to be run
+     - ``test=reset_core`` passes in both simulators.
+   * - W1
+     - Load L is granted in f and broadcasts in f+1. A flush in the
+       dispatch register in f+1 removes L, and rename has given L's tag to
+       a source of a slot in the flush's own group. The slot captured L's
+       broadcast in its allocation cycle and could issue before its real
+       producer.
+     - serious
+     - The slots of a flush group capture only the ``wake_`` lanes in their
+       allocation cycle. A true wakeup missed this way, from an older load
+       that survives the flush, is covered by that load's later ``wake_``.
+     - ``test=flush`` with a flush group allocated in the cycle of a grant
+       broadcast on its tag
+     - ``test=flush`` passes.
 
 Two points were noted without change.
 
-* Dispatch to earliest issue is three cycles, against a limit of six, and
-  the credit loop of about five cycles sustains one issue per pipe per cycle
-  at ``DEPTH`` 16.
-* By one count, ``DEPTH`` 24 comes near 32,000 cells a tile, so the sizing
-  rule may choose a smaller ``DEPTH``. The first synthesis settles it.
+* Dispatch to earliest issue is three cycles, against a limit of six. The
+  credit loop, about six cycles now that credits return two cycles after
+  entries leave, sustains one issue per pipe per cycle at ``DEPTH`` 16.
+  ``test=workload`` prints ``issue_rate`` 1.000,
+  ``dispatch_to_issue_cycles`` 3 and ``wakeup_loop_cycles`` 2.
+* By one count, ``DEPTH`` 24 came near 32,000 cells a tile, so the sizing
+  rule could choose a smaller ``DEPTH``. The first synthesis gave 33,356
+  cells at 24 and 23,256 at 16, and ``DEPTH`` is 16.

@@ -3,12 +3,14 @@ Duckweed-RS integration notes
 
 Duckweed-RS is delivered as one hardened block, ``duckweed_rs``, which
 contains eight instances of the hardened queue tile ``rs_tile``. It has no
-other macros. The outline is near 267 by 297 um (an estimate until the first
-synthesis), with ``disp_`` and ``credit_`` on the north edge, ``issue_`` on
-the south edge, the fill bus entering at the west end of the spine and
-leaving at the east end, and ``wake_``, ``cancel_`` and AHB on the east
-edge. Every port and register is specified in the Duckweed-RS interface, and
-the floorplan and budgets in the Duckweed-RS specification.
+other macros. The floorplanned outline is 262.224 by 308.340 um (first
+placement, Run 02), and it may still change with the spine while the top's
+routing is fixed. ``disp_``, ``credit_`` and the scan ports are on the north
+edge and ``issue_`` on the south edge. The fill bus enters at the west end
+of the spine and leaves at the east end, and ``wake_``, ``cancel_`` and AHB
+are on the east edge. Every port and register is specified in the
+Duckweed-RS interface, and the floorplan and budgets in the Duckweed-RS
+specification.
 
 Clocks
 ------
@@ -48,12 +50,22 @@ from reset controllers on those clocks.
   master and the slave leave reset on the same ``fabric_clk`` edge.
 
 The two domains are independent. Either reset can be asserted alone at any
-time, in mid-traffic, and one cycle of its clock is long enough. Counting the
-first cycle with ``core_rst_n`` high as cycle 0, the block returns ``DEPTH``
-credits for every queue in cycle 4 and takes slots from cycle 4 on. While the
-core domain is in reset, AHB transfers end with ERROR. A fabric reset alone
-does not touch the core domain, and the slave takes a transfer in the first
-cycle after it. The fill bus has no reset (see Fill bus).
+time, in mid-traffic, and one cycle of its clock is long enough.
+
+* Counting the first cycle with ``core_rst_n`` low as cycle 0, the block
+  ignores ``disp_`` from cycle 0, ``credit_count`` is zero from cycle 2 and
+  ``issue_valid`` from cycle 4.
+* Counting the first cycle with ``core_rst_n`` high as cycle 0, the block
+  returns ``DEPTH`` credits for every queue in cycle 4, and the slot offered
+  in cycle 4 is the first it takes.
+* While the fabric side sees the core domain in reset, every AHB transfer,
+  including one in progress, ends with a two-cycle ERROR response. A
+  transfer answered with ERROR has no effect.
+* A fabric reset alone does not touch the core domain. The slave takes a
+  transfer in the first cycle after it, but raises no request to the core
+  side in the first three ``fabric_clk`` cycles, so that transfer gets wait
+  states.
+* The fill bus has no reset (see Fill bus).
 
 Port timing
 -----------
@@ -116,7 +128,7 @@ from a register.
      - 1.25
    * - ``scan_in``, ``scan_out``, functional mode
      - chain clock
-     - south
+     - north
      - 0.5
      - 0.5
    * - every port, shift mode
@@ -130,11 +142,11 @@ Rename
 
 Rename owns the credits of the eight queues.
 
-* After a core reset rename holds no credits. It receives ``DEPTH`` for each
-  queue on ``credit_count`` in cycle 4, once. ``DEPTH`` can also be read
+* After a core reset rename holds no credits. It receives ``DEPTH`` (16) for
+  each queue on ``credit_count`` in cycle 4, once. ``DEPTH`` can also be read
   from ``CONFIG``.
-* After that, ``credit_count[q]`` in each cycle is the number of micro-ops
-  that left queue q in the cycle before. Rename adds it to its count.
+* After that, ``credit_count[q]`` in cycle x+2 is the number of micro-ops
+  that left queue q in cycle x. Rename adds it to its count.
 * Rename sends a slot only with a credit, and at most two slots to one
   queue in a cycle. Slot order is program order.
 * Source ready bits cover every ``wake_`` up to the cycle before dispatch.
@@ -265,3 +277,9 @@ Status
 No level is signed off yet. This section lists the open sign-off items, the
 chain lengths and the figures of the last full run once the flow has reached
 sign-off.
+
+Both levels have been placed once at ``DEPTH`` 16 (Run 02). The tile meets
+timing at SS after placement repair (+7.7 ps). The top misses by 64.4 ps at
+paths into the tile pins, and its global route overflows, so neither clock
+trees nor routing have been built. At commit d1e0195 all twelve testbench
+runs pass in Verilator and in the four-state simulator.

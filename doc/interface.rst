@@ -678,17 +678,19 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-``core_rst_n`` is registered twice in the top and once more in each tile.
-The top's logic is reset from the first stage and the tiles' logic by the
-third. A core reset of at least one cycle empties every queue and clears
+``core_rst_n`` passes four register stages in the top, and the tiles take
+the second stage and register it once more. A core reset of at least one cycle empties every queue and clears
 the dispatch register, the store-status table, the counters, ``COUNT_EN``,
 ``STATUS``, the issue outputs and the credit outputs. Counting the first
 cycle with ``core_rst_n`` low as cycle 0, ``disp_`` is ignored from cycle
 0, ``credit_count`` is zero from cycle 2 and ``issue_valid`` from cycle 4,
-and all stay so until the start-up credits. A slot taken in cycle 0 is
-discarded by the reset that follows. The clock gates of the tiles are held
-open from the first cycle of reset until the tiles have left it, so that
-every gated register takes its reset. The fill bus is not affected.
+and all stay so until the start-up credits. The root gate is held open
+from the second cycle of reset (the first in which the registered reset
+can reach it) and each tile's gate from the third, until the tiles have
+left reset, so that every gated register takes its reset. For a reset of L cycles, slots and flushes
+offered up to cycle L+3 are ignored, and the first slot taken is the one
+offered in cycle 4 after the release, the cycle of the start-up credits.
+The fill bus is not affected.
 
 A core reset alone leaves the fabric domain running. From the cycle after
 the reset is seen there, every AHB transfer, including one in progress,
@@ -740,10 +742,13 @@ A tile is busy when it holds a valid entry, its issue or grant outputs
 are valid, or its registered credit count is not zero. External wakeups,
 cancels and store events never open a gate. The ``wake_`` registers
 capture every cycle. The top holds the ``wake_`` lanes to the tiles at zero
-unless a tile was busy in the previous cycle or the dispatch register holds
-a slot. A tile holds the broadcasts to its entries' comparators at zero
-while it is not busy. The comparators of the micro-ops being allocated see
-the broadcasts directly.
+unless, in the previous cycle, a tile was busy or the dispatch register
+held a slot, or the dispatch register holds a slot now. It holds the
+``stq_`` events to the tiles at zero unless the first of these holds, since
+only valid entries use them (the store-status table takes them directly).
+A tile holds the broadcasts to its entries' comparators at zero while it
+is not busy, and those to its allocation comparators while it is not
+allocating.
 
 Port timing
 -----------

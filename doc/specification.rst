@@ -12,9 +12,11 @@ the L2 fill bus. There are no macros other than the tiles.
 
 Every port and register of the block, and the cycle at which each event
 takes effect at the ports, is given in the Duckweed-RS interface, and its
-tables are not repeated here. Figures marked as estimates rest on the ASAP7
-Liberty and LEF data and on hand counts. They are replaced by the first
-synthesis and placement, as listed at the end.
+tables are not repeated here. The sizes in this note were first estimated
+from the ASAP7 Liberty and LEF data and from hand counts. Run 01 (trial
+synthesis and the choice of DEPTH) and Run 02 (first placement of both
+levels) have since replaced several of them. The table under Figures says
+which figures are measured and which remain estimates.
 
 Units
 -----
@@ -35,8 +37,8 @@ Units
        stored masks).
    * - age matrix
      - tile
-     - ``older[j][i]`` for every ordered pair, ``DEPTH`` x (``DEPTH`` - 1)
-       bits, written on allocation
+     - one flop for each pair of entries, ``DEPTH`` (``DEPTH`` - 1) / 2
+       bits (120 at ``DEPTH`` 16), written on allocation
    * - wakeup comparators
      - tile
      - each source of each entry and of the two allocating micro-ops
@@ -51,8 +53,8 @@ Units
      - 117 bits for ``issue_``, 41 bits for ``grant_``
    * - tile control
      - tile
-     - cancel register (8 bits), reset flop, tile gate, free and drop
-       counts, ``busy``
+     - cancel register (8 bits), reset flop, tile gate, the registered
+       free and drop counts, the ``busy`` register
    * - port registers
      - top
      - dispatch register (8 slots of 81 bits, flush valid and 10-bit age),
@@ -69,12 +71,12 @@ Units
      - 64 entries of wrap bit, pending bit and 10-bit age
    * - wakeup and cancel fan-out
      - top
-     - tile grants to every tile, ``wake_`` lanes behind ``block_active``,
-       cancel and ``stq_`` events to every tile
+     - tile grants to every tile, ``wake_`` lanes and ``stq_`` events held
+       at zero while the block is idle, cancel to every tile
    * - reset stages and root gate
      - top
-     - ``reset_q1`` to ``reset_q4`` on the ungated branch, and the root
-       clock gate of the tiles
+     - ``reset_q1`` to ``reset_q4`` and two release flops on the ungated
+       branch, and the root clock gate of the tiles
    * - performance counters
      - top
      - 16 counters of 48 bits on ``core_clk``
@@ -85,20 +87,33 @@ Units
    * - fill bus
      - top
      - two stages of valid and 552 data bits, data behind 8 clock gates
-       of at most 69 bits each
+       of 69 bits each
 
 Every clock gate is an instance of ``clock_gate`` around the kit's
 ``ICGx1_ASAP7_75t_R``. Every synchronizer is a ``sync_bit`` or the single
 ``sync_reset``.
 
-Queue depth
------------
+Queue depth and cell counts
+---------------------------
 
-``DEPTH`` is 24 planned. The first synthesis sets it within 16 to 32, to
-the value that brings the tile nearest 23,000 cells. The wakeup comparators
-grow as (2 ``DEPTH`` + 4) sources x 16 lanes x 8 bits, so they carry most
-of the change. The first synthesis has not been run yet, and ``DEPTH``
-stays at 24 until it has.
+``DEPTH`` is 16. The plan sets it within 16 to 32, to the value that brings
+the tile nearest 23,000 cells. The first synthesis of the tile alone (Run
+01, commit c6278e7) gave 23,256 cells at ``DEPTH`` 16 and 33,356 at 24. An
+entry costs about 1,200 cells, most of it in the tag compares and mask
+unions of its two sources, which grow as (2 ``DEPTH`` + 4) sources x 16
+lanes x 8 bits. The select path met the clock at every depth tried.
+
+With the registered credit counts (see Credits) the tile at ``DEPTH`` 16
+has 23,356 cells and 2,999 flops. The project's synthesis script, which
+keeps every register and maps flops only to cells with scan twins, gives
+21,838 cells for the same RTL, and the floorplan is sized from that
+netlist.
+
+The top, synthesized with the tiles as timing models, has 25,211 cells
+(23,120 with the project's script) against the block owner's estimate of
+16,000. The store-status table (about 8,000 cells, with its 64 age tags and
+eight lookups) and the crossbar (about 6,000) account for most of the
+difference.
 
 Pipeline
 --------
@@ -155,9 +170,10 @@ than every valid entry, and port 0 as older than port 1.
 
 The top sends the final barrier bit, after its table lookup, and the age
 tag. A source is ready in its entry if rename sent it ready or if a
-broadcast of cycle d+1 matches it. A micro-op in the dispatch register is
-in transit, and it counts as activity for the isolation of the wakeup
-inputs (see Clock gating).
+broadcast of cycle d+1 matches it, with the exception for a flush group
+given under Flush. A micro-op in the dispatch register is in transit, and
+it counts as activity for the isolation of the wakeup inputs (see Clock
+gating).
 
 Wakeup
 ~~~~~~
@@ -249,8 +265,9 @@ Free
 An issued entry whose two stored masks are both empty in cycle x leaves at
 the end of x. An entry granted in t with empty masks leaves at the end of
 t+1. An entry that depends on a load granted in t stays at least to the end
-of t+7, past the apply cycle, unless a cancel re-arms it. ``free_count``
-gives the number of entries leaving at the end of the cycle.
+of t+7, past the apply cycle, unless a cancel re-arms it. The tile counts
+the entries that leave and returns the count one cycle later on
+``free_count`` (see Credits).
 
 Flush
 ~~~~~
@@ -264,6 +281,16 @@ tag. The slots that arrive with the flush are the first of the correct path.
 They are kept, and the age counter restarts at the flush age for them.
 Micro-ops dispatched before the flush cycle are entries by f+1, so there is
 nothing else in transit to remove.
+
+The slots of a flush group capture only the ``wake_`` lanes in f+1, never a
+grant broadcast. A load granted in f broadcasts in f+1 even when this flush
+removes it, and rename may already have given its destination tag to a
+slot of the group. If the slot captured that broadcast, it would be woken
+by a removed load and could issue before its real producer. A true wakeup
+that a flush-group slot misses this way, from an older load that survives
+the flush, is covered by that load's later ``wake_``. The tile holds the
+grant broadcasts to its allocation comparators at zero while
+``flush_valid`` is high.
 
 Store barrier
 ~~~~~~~~~~~~~
@@ -287,19 +314,28 @@ tile the entry then compares its 7-bit pointer with the six registered
 Credits
 ~~~~~~~
 
-The credit register of each queue sits on the ungated branch. It loads
-``free_count + drop_count`` of the tile plus the slots that the crossbar
-dropped for that queue, and ``credit_count`` shows the sum in the next
-cycle. At most ``DEPTH`` entries leave and 8 slots are dropped in one cycle,
-40 at ``DEPTH`` 32, so 6 bits hold every count.
+The tile registers two counts. ``free_count`` gives the entries that left at
+the end of the previous cycle and ``drop_count`` the allocation ports
+dropped in the previous cycle. The credit register of each queue sits on
+the ungated branch at the north edge. It loads the tile's ``free_count +
+drop_count`` plus the slots that the crossbar dropped for that queue, which
+wait one cycle in a register to join the tile's counts. ``credit_count`` in
+cycle x+2 therefore counts what left the queue in cycle x. At most ``DEPTH``
+entries leave and 8 slots are dropped in one cycle, 40 at ``DEPTH`` 32, so
+6 bits hold every count.
+
+Both registers are there for timing. Without the tile's register the path
+ran from ``flush_age`` across the spine, through the age compare of every
+entry and the count of leaving entries, and back across the spine to the
+credit adder. It did not fit one cycle at either threshold (see Other
+paths).
 
 After a core reset the credit register loads ``DEPTH`` at the end of cycle 3,
 where cycle 0 is the first cycle with ``core_rst_n`` high, so
-``credit_count`` equals ``DEPTH`` in cycle 4. The dispatch register takes
-slots from cycle 4 on. Rename must send at most two micro-ops to one queue
-in a cycle, and only with a credit. A surplus micro-op is dropped without
-touching a valid entry, its credit is returned, and the queue's sticky bit
-in ``STATUS`` is set.
+``credit_count`` equals ``DEPTH`` in cycle 4 (see Core reset). Rename must
+send at most two micro-ops to one queue in a cycle, and only with a credit.
+A surplus micro-op is dropped without touching a valid entry, its credit is
+returned, and the queue's sticky bit in ``STATUS`` is set.
 
 Clock gating
 ------------
@@ -327,6 +363,9 @@ a root or tile gate in time (see Timing budgets).
    * - entry payload (one an entry)
      - the entry's 84 payload bits
      - a write to that entry
+   * - issue and grant (two a tile)
+     - the payload of the issue register and of the grant register
+     - an eligible entry, or an eligible load with a destination
    * - dispatch slot payload
      - one slot's payload in the dispatch register
      - ``disp_valid`` of the slot at the port
@@ -334,27 +373,43 @@ a root or tile gate in time (see Timing budgets).
      - one lane's tag
      - ``wake_valid`` of the lane at the port
    * - fill stage data
-     - at most 69 bits of one stage
+     - 69 bits of one stage
      - the stage's valid input
 
-``busy`` is registered state of the tile: any valid entry, ``issue_valid``
-or ``grant_valid``. External wakeups, cancels and store events never open
-the root or a tile gate. The store-status table, the counters, the age
-counter, the AHB slave, the reset stages and the port registers sit on the
-ungated branch.
+``busy`` is a register in the tile. It is set for the next cycle when the
+tile holds a valid entry, writes a slot, grants an entry or drops a port, so
+it is high whenever ``issue_valid``, ``grant_valid``, ``free_count`` or
+``drop_count`` is not zero, as well as while entries are valid. External
+wakeups, cancels and store events never open the root or a tile gate. The
+store-status table, the counters, the age counter, the AHB slave, the reset
+stages and the port registers sit on the ungated branch.
 
 The ``wake_`` valid flops capture every cycle. Holding them while the block
 was empty lost a ``wake_`` that arrived in the cycle in which its dependent
 was dispatched into an empty block, and that wakeup never comes again.
-Idle toggling is therefore suppressed after the register. The top ANDs the
-``ext_`` lanes with ``block_active``, which is any tile ``busy`` or any
-valid slot in the dispatch register. Each tile ANDs its ``bcast_`` and
-``ext_`` inputs with ``busy | alloc0_valid`` ahead of its comparators.
+Idle toggling is therefore suppressed after the registers.
 
-The root and tile gates are forced open from reset assertion until the last
-reset stage has released, so that every gated register takes its
-synchronous reset even when the block was idle or its state is unknown after
-power-up. The reset flops that drive these enables are on branches that the
+* The top holds the ``wake_`` lanes to the tiles at zero unless a tile was
+  busy in the previous cycle or the dispatch register holds a slot. The
+  previous cycle's activity (any tile ``busy`` or a slot in the dispatch
+  register) comes from a register, ``active_q``, because the tiles' ``busy``
+  outputs reach the spine too late to gate the lanes in the same cycle. An
+  entry that is valid in a cycle was valid or in transit in the cycle
+  before, so ``active_q`` covers every entry, and the dispatch register's
+  own valid bits cover the slots in transit.
+* The ``stq_`` events go to the tiles behind ``active_q`` alone, because
+  only entries use them there. The store-status table takes them directly.
+* In each tile the entry comparators and the entries' store-event compares
+  see their inputs behind the ``busy`` register. The comparators of the two
+  allocation ports see the broadcasts directly, gated only by
+  ``alloc0_valid`` and, for the grant broadcasts, by the flush-group rule.
+
+The root gate is forced open from the second cycle of a core reset, when
+``reset_q1`` falls, and each tile gate from the third, when its
+``core_rst_n`` input falls. Both stay open until ``reset_q3`` and the tile's
+reset flop have released, so that every gated register takes its
+synchronous reset even when the block was idle or its state is unknown
+after power-up. The flops that drive these enables are on branches that the
 gates do not stop. The top's stages run on the ungated branch, and the
 tile's reset flop runs on the tile's input clock, which the forced root
 gate keeps running.
@@ -369,8 +424,9 @@ their clocks at the ports, and each can be asserted alone at any time.
 Core reset
 ~~~~~~~~~~
 
-The core reset passes a pipeline of plain scan flops. They are not
-synchronizers, because the port is synchronous.
+The core reset passes four plain scan flops in the top. They are not
+synchronizers, because the port is synchronous. The tiles take the second
+stage and register it once more.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +437,8 @@ synchronizers, because the port is synchronous.
      - drives
    * - ``reset_q1``
      - ungated
-     - ``reset_q2``, root gate enable
+     - ``reset_q2``, root gate enable, the top's reset and the use of
+       the dispatch register
    * - ``reset_q2``
      - ungated
      - the tiles' ``core_rst_n`` input, ``reset_q3``, root gate enable
@@ -390,41 +447,82 @@ synchronizers, because the port is synchronous.
      - all tile logic, tile gate enable
    * - ``reset_q3``
      - ungated
-     - ``reset_q4``, root gate enable (level with the tile flop)
+     - ``reset_q4``, root gate enable, the start-up pulse
    * - ``reset_q4``
      - ungated
-     - the dispatch register takes slots only while it is high
+     - the start-up pulse and the use of the dispatch register
 
-With cycle 0 the first cycle with the port high, ``reset_q1`` is high from
-cycle 1, ``reset_q2`` from 2, the tile flop and ``reset_q3`` from 3 and
-``reset_q4`` from 4. The credit register loads ``DEPTH`` at the end of
-cycle 3 and the first slots are taken in cycle 4. On assertion in cycle r
-the tile logic takes its reset at the end of r+3. A reset of one cycle at
-the port is long enough, since the root gate is open in r+1 to r+3 and the
-tile gate in r+2 and r+3.
+Two more flops record that ``reset_q1`` to ``reset_q3`` (``settled_q``) and
+``reset_q1`` to ``reset_q4`` (``running_q``) were all high in the cycle
+before. The top's registers are reset while ``reset_q1`` or ``settled_q`` is
+low, and the dispatch register's slots and flush are used only while
+``reset_q1`` and ``running_q`` are high. Every stage takes part, so that a
+reset of one or two cycles holds the top, the credits and the slots as long
+as a long one does.
+
+With cycle 0 the first cycle of a reset (the port low):
+
+* In cycle 1 ``reset_q1`` is low. The slot offered in cycle 0 is not used,
+  the root gate is forced open, and the top's registers take their reset,
+  so ``credit_count`` is zero from cycle 2.
+* In cycle 2 ``reset_q2`` is low at the tiles, and the tile gates are forced
+  open.
+* In cycle 3 the tile reset flops are low. The tile logic takes its reset
+  at the end of cycle 3, so ``issue_valid`` is zero from cycle 4.
+
+A reset of one cycle at the port is therefore long enough, since the root
+gate is open in cycles 1 to 3 and the tile gate in cycles 2 and 3.
+
+With cycle 0 the first cycle with the port high again, ``reset_q1`` is high
+from cycle 1, ``reset_q2`` from 2, ``reset_q3`` and the tile flops from 3 and
+``reset_q4`` from 4. The start-up pulse (``reset_q1`` to ``reset_q3`` high,
+``reset_q4`` low) loads ``DEPTH`` into every credit register at the end of
+cycle 3, and the forced gates close then. The top's registers leave reset in
+cycle 4. The slot offered in cycle 4 is in the dispatch register in cycle 5,
+when ``running_q`` is high, so it is the first slot taken. For a reset of L
+cycles, slots and flushes offered up to cycle L+3 of the reset are ignored.
 
 A core reset alone leaves the fill bus and the fabric domain running. The
 core reset reaches the fabric domain through ``sync_reset``, which clears
 asynchronously on ``core_rst_n`` low and releases on ``fabric_clk``. Two
 more plain ``fabric_clk`` flops follow, and the slave reads only the last
 of them, so the slave sees the core reset on a clock edge. ``test_mode``
-holds the asynchronous clear inactive. While the slave sees the core in
-reset, a pending or new transfer ends with the two-cycle ERROR response and
-the request is dropped. The next transfer waits for the acknowledge to
-fall. After its own reset the core side acts on a request only once it has
-seen the request low. The core side's read-data holding register has no
-reset, so a core reset cannot change the data of a read that the fabric
-side is completing.
+holds the asynchronous clear inactive. From the cycle after the slave sees
+the core in reset until it sees it leave, a pending or new transfer ends
+with the ERROR response and the request is dropped. The next transfer
+waits for the acknowledge to fall.
+
+The core side acts on a request only once it has seen the request low
+after its own reset, so a transfer that the slave has answered with ERROR
+has no effect. The request synchronizer on the core side has no reset for
+this reason. Cleared by a one-cycle core reset, it read as a low request
+while the request of a transfer already ended with ERROR was still high,
+and the core side then performed that write (fixed in commit d1e0195). The
+core side's read-data holding register has no reset either, so a core reset
+cannot change the data of a read that the fabric side is completing.
 
 Fabric reset
 ~~~~~~~~~~~~
 
 ``fabric_rst_n`` resets the slave's bus-facing registers (``hreadyout``,
 ``hresp``, ``hrdata`` and the request state) directly, so the slave leaves
-reset on the same edge as the master. There is no fabric reset crossing into
-the core domain. When the fabric side is reset its request falls, and the
-core side ends the handshake by itself. A fabric reset alone does not touch
-the core domain.
+reset on the same edge as the master and takes a transfer in the first
+cycle after. There is no fabric reset crossing into the core domain. When
+the fabric side is reset its request falls, and the core side ends the
+handshake by itself. The core side takes the address, write flag and write
+data together when it starts an access, so an abandoned write takes effect
+whole or not at all.
+
+The core side can hold its acknowledge high until about three core cycles
+(3.2 ns) after the fabric reset edge. The slave therefore raises no request
+in the first three ``fabric_clk`` cycles after a fabric reset, and its first
+request rests on a sample of the acknowledge taken 5 ns after that edge. A
+transfer taken in that time waits with wait states. A fabric reset alone
+does not touch the core domain.
+
+An ERROR response, for a core reset or for an unsupported size or
+alignment, takes two cycles, ``ahb_hresp`` high with ``ahb_hreadyout`` low
+and then both high.
 
 Fill bus
 ~~~~~~~~
@@ -455,11 +553,11 @@ Both clocks shift at 100 MHz.
    * - 2N, 2N+1
      - ``core_clk``
      - tile N, two chains
-     - about 2,400 at ``DEPTH`` 24
+     - about 1,500
    * - 16 to 18
      - ``core_clk``
      - top, three chains
-     - about 1,200
+     - about 1,250
    * - 19
      - ``fabric_clk``
      - top, one chain
@@ -467,17 +565,17 @@ Both clocks shift at 100 MHz.
 
 A tile has its own scan ports, declared in its RTL with ``scan_out`` tied
 low. The chains are inserted and stitched in the tile's layout and connected
-to the top ports by the top. The tile count comes from 169 flops an entry,
-552 in the age matrix and 167 in the issue, grant, cancel and reset
-registers, about 4,800 at ``DEPTH`` 24. The longest chain sets the shift
-time, about 24 us a load at 100 MHz.
+to the top ports by the top. A tile has 169 flops an entry, 120 in the age
+matrix and 175 in the issue, grant, cancel, reset, count and ``busy``
+registers, 2,999 at ``DEPTH`` 16, which is the synthesized count. The top
+has 3,798 registers in its trial synthesis. The longest chain sets the
+shift time, about 15 us a load at 100 MHz.
 
 Tile interface
 --------------
 
-``rs_tile`` is a hardened partition, so its ports are fixed here. All
-``issue_`` and ``grant_`` outputs and ``busy`` come from registers.
-``free_count`` and ``drop_count`` are combinational.
+``rs_tile`` is a hardened partition, so its ports are fixed here. Every
+output comes from a register.
 
 .. list-table::
    :header-rows: 1
@@ -594,17 +692,19 @@ Tile interface
    * - ``free_count``
      - out
      - 6
-     - entries leaving at the end of this cycle
+     - entries that left at the end of the previous cycle
    * - ``drop_count``
      - out
      - 2
-     - allocation ports dropped in this cycle
+     - allocation ports dropped in the previous cycle
    * - ``busy``
      - out
      - 1
-     - any valid entry, ``issue_valid`` or ``grant_valid``
+     - the tile held a valid entry, wrote a slot, granted an entry or
+       dropped a port in the previous cycle
 
-The signal pin count follows from the table.
+The signal pin count follows from the table. It does not depend on
+``DEPTH``.
 
 .. list-table::
    :header-rows: 1
@@ -641,50 +741,37 @@ Floorplan
 The die is near-square. Two rows of four tiles sit above and below a
 horizontal spine. The south row is placed as drawn and the north row is
 mirrored about the x axis, so every tile has its pin edge on the spine.
-Channels between tiles are 12 um wide.
+Channels between tiles are 10.8 um wide.
 
 Tile outline
 ~~~~~~~~~~~~
 
 The tile's core area is its cell area divided by the starting utilization
-of 52%:
+of 52%, at 1:2.2 width to height. The outline script takes the cell area
+from the synthesized netlist with each flop counted as the scan flop that
+replaces it, about 3,250 um2 at ``DEPTH`` 16 (0.149 um2 a cell, against the
+0.14 um2 planned from a hand count of the kit's cells). It adds a margin of
+1.08 um on each side and steps the width on a 0.432 um grid (8 sites) and
+the height on 0.54 um (two rows), so that sites, tracks and rows line up in
+every placement of the tile at the top. Of the widths near the ideal one it
+keeps the outline that comes closest to 52% without being squatter than
+1:2.2.
 
-   A = N x a / 0.52
+The tile measured in Run 02 is 54.864 by 120.960 um, 1:2.205, at 51.9%
+utilization at floorplan. At 1:2.5 it would be near 52.2 by 127.2 um, and
+the die aspect would rise to about 1.28, which is not near-square.
 
-where N is the cell count and a the average cell area. N is set by the
-first synthesis. We plan with N = 23,000.
-
-The average cell area comes from the RVT Liberty files of the kit. The
-placement site is 0.054 by 0.270 um, 0.01458 um2. The scan flop
-``SDFHx1_ASAP7_75t_R`` is 25 sites (0.3645 um2), ``XNOR2xp5`` and
-``AO22x1`` are 9, ``AOI22xp5`` and ``NAND4xp25`` are 6, ``NAND2xp5`` and
-``NOR2xp33`` are 4, and ``INVx1`` is 3. A tile at ``DEPTH`` 24 holds about
-4,800 flops, a fifth of its cells. We take a quarter as comparator and mask
-cells of about 9 sites, and the rest as small gates and buffers of about 4.2
-sites. This gives
-
-   0.2 x 25 + 0.25 x 9 + 0.55 x 4.2 = 9.6 sites = 0.14 um2.
-
-The tile then needs 23,000 x 0.14 / 0.52 = 6,192 um2 of core. At 1:2.2,
-width to height, the core is 53.05 by 116.72 um. The tile's layout adds a
-margin of 1.08 um on each side and rounds the width up to 0.432 um (8 sites)
-and the height to 4.32 um (16 rows), so that sites, tracks and rows line up
-in every placement of the tile at the top. The tile is then 55.30 by 120.96
-um. At 1:2.5 the core would be 49.77 by 124.42 um and the tile 52.27 by
-129.60 um. We use 1:2.2 (see Die outline). Once the first synthesis reports
-the tile's cell area, with each flop counted as the scan flop that replaces
-it, the core is that area divided by 0.52 at 1:2.2.
-
-The 818 signal pins sit on the 55.30 um spine edge on M3 and M5. That edge
-has 1,536 M3 tracks (36 nm) and 1,152 M5 tracks (48 nm). Using every second
-track gives 1,344 pin slots, 61% filled. The supply pins are on M6.
+The 818 signal pins sit on the 54.864 um spine edge on M3 and M5. That edge
+has 1,524 M3 tracks (36 nm) and 1,143 M5 tracks (48 nm). Using every second
+track gives about 1,330 pin slots, 61% filled. The supply pins are on M6.
 
 Spine
 ~~~~~
 
 The spine's height follows from its horizontal track demand. The worst cut
-is beside the crossbar at the centre, where the buses of all four tiles on
-one side still run.
+is beside the crossbar at the centre, where the allocation buses of the four
+tiles on one side, the broadcasts of all eight tiles and the shared event
+buses run side by side. The count comes from the tile's pins.
 
 .. list-table::
    :header-rows: 1
@@ -692,63 +779,72 @@ one side still run.
 
    * - bus
      - wires
-   * - fill bus, valid and 552 data
-     - 553
+   * - allocation buses, 4 tiles x 2 x 88
+     - 704
    * - grant broadcasts, 8 x (1 + 8 + 32)
      - 328
    * - ``ext_`` lanes, 8 x 9
      - 72
-   * - cancel
-     - 8
    * - ``stq_`` events, 6 x 8
      - 48
-   * - allocation buses, 4 tiles x 2 x 88
-     - 704
    * - flush, 1 + 10
      - 11
+   * - cancel
+     - 8
+   * - tile reset
+     - 1
    * - free, drop and busy of 4 tiles, 4 x 9
      - 36
    * - total
-     - 1,760
+     - 1,208
 
-The issue buses do not add to this. Each north tile's ``issue_`` crosses the
-spine vertically and runs over the south tile of its column on M7 to the
-south edge, and ``disp_`` comes down over the north tiles in the same way.
+The fill bus (553 wires) runs apart, on M2 in a band of the spine that is
+kept free of cells. The issue buses do not add to the cut. Each north tile's
+``issue_`` crosses the spine vertically and runs over the south tile of its
+column on M7 to the south edge, and ``disp_`` comes down over the north
+tiles in the same way.
 
 The kit's technology LEF gives horizontal pitches of 36 nm on M2, 48 nm on
-M4 and 64 nm on M6, and 80 nm on M8, which carries the grid. The platform's
-M2 tracks come seven to each 270 nm row, 25.9 a um. M4 gives 20.8 tracks a
-um and M6 15.6, 36.5 together. We count 75% of the M4 and M6 tracks as
-usable after the grid straps and the router's slack, 27.3 a um, and 85% of
-the M2 tracks in a band without cells, 22.0 a um.
+M4 and 64 nm on M6, and 80 nm on M8, which carries the grid. M4 gives 20.8
+tracks a um and M6 15.6, 36.5 together. We count 60% of them as usable,
+21.9 a um, because the grid straps, the vias and the pins take the rest.
 
-* On M4 and M6 alone the spine needs 1,760 / 27.3 = 64.4 um.
-* A band of the spine is kept free of cells and carries the fill bus on M2.
-  It needs 553 / 22.0 = 25.1 um, 93 rows (25.11 um).
-* The other 1,207 wires need 1,207 / 27.3 = 44.1 um of M4 and M6 over the
-  whole spine.
+* The 1,208 wires need 1,208 / 21.9 = 55.2 um of M4 and M6, 103 row pairs
+  (55.62 um).
+* The fill bus needs 553 wires at 80% of 1/0.036 um, 22.2 a um, which is
+  24.9 um, 47 row pairs (25.38 um).
+* The band with 9.72 um of cells on each side needs 44.82 um, less than the
+  M4 and M6 demand.
 
-The spine is therefore 167 rows, 45.09 um. The band runs along its middle,
-and 74 rows (19.98 um) of cells sit beside it, next to the tile pins. The
-top's planned 16,000 cells take 16,000 x 0.14 = 2,240 um2, 44% of those rows
-over the die width. The channels hold the buffers that do not fit. The fill
-bus runs on M2 between its stages without repeaters. At the platform's M2
-values of 46 ohm and 0.185 fF a um its distributed delay is about 0.0043 ps
-x L2 (L in um), near 170 ps over 200 um.
+The spine is therefore 55.62 um. The band runs along its middle, and 15.12
+um of rows sit on each side of it, next to the tile pins. The top's cells
+sit in those rows, in the channels and in the margins. The fill bus runs on
+M2 between its stages without repeaters. At the platform's M2 values of 46
+ohm and 0.185 fF a um its distributed delay is about 0.0043 ps x L2 (L in
+um), near 170 ps over 200 um.
+
+The first global route of the top (Run 02) overflows by 80,337. Each tile
+is a full blockage from M1 to M6, so over the tiles only vertical M7 is left
+to the top, and every horizontal top wire must fit in the spine, the
+channels and the margins. Between 2,300 and 3,000 nets cross each vertical
+cut, against the 1,208 counted from the pins, so the derivation above holds
+for the buses but not for the top's own nets. Wider spines (47.5 to 60.5 um)
+tried at ``DEPTH`` 24 moved the overflow only between 69,000 and 112,000.
+The next step keeps the tile's signals on M2 to M5, so that its abstract
+leaves M6 free between its straps for the top's horizontal wiring. The spine
+height stays open until the top routes.
 
 Die outline
 ~~~~~~~~~~~
 
-With 5 um from the tiles to each die edge:
+With margins of 5.184 um at the sides and 5.4 um at the top and bottom:
 
-* width 5 + 4 x 55.30 + 3 x 12 + 5 = 267.2 um,
-* height 5 + 120.96 + 45.09 + 120.96 + 5 = 297.0 um,
-* aspect 297.0 / 267.2 = 1.11, area 0.0794 mm2.
+* width 5.184 + 4 x 54.864 + 3 x 10.8 + 5.184 = 262.224 um,
+* height 5.4 + 120.96 + 55.62 + 120.96 + 5.4 = 308.340 um,
+* aspect 308.340 / 262.224 = 1.176, area 0.0809 mm2.
 
-With 1:2.5 tiles the die would be 255.1 by 314.3 um, aspect 1.23, which is
-not near-square. With 1:2.2 tiles the aspect stays between 1.1 and 1.2 over
-the whole range of ``DEPTH``, so the outline follows the first synthesis
-without changing shape. These figures are estimates until then.
+These are the figures of the floorplan in Run 02. They change with the
+spine if the route needs it, and the aspect must stay at most 1.2.
 
 Pins and top logic
 ~~~~~~~~~~~~~~~~~~
@@ -764,16 +860,17 @@ The block has 3,009 signal pins.
      - pins
      - layers
    * - north
-     - ``disp_``, ``credit_``, ``core_clk``, ``core_rst_n``, over the two
-       middle tile columns (123 um)
-     - 709
+     - ``disp_``, ``credit_``, ``core_clk``, ``core_rst_n`` over the two
+       middle tile columns (120.5 um), scan inputs and test ports over the
+       west column, scan outputs over the east column
+     - 751
      - M5, M7
    * - south
-     - ``issue_`` over every column, scan and test ports
-     - 978
+     - ``issue_``, each pipe over the column of its tile
+     - 936
      - M5, M7
    * - west
-     - ``fill_in_``, ``stq_``, on the spine (45 um)
+     - ``fill_in_``, ``stq_``, on the spine (55.62 um)
      - 601
      - M4, M6
    * - east
@@ -782,12 +879,13 @@ The block has 3,009 signal pins.
      - 721
      - M4, M6
 
-Each end of the spine has 1,643 tracks of M4 and M6 together, so the east
-end is 44% filled and the west end 37%. In the spine the dispatch register,
-the crossbar and the credit register sit at the centre, fill stage 1 in the
-west half and stage 2 in the east half. The ``stq_`` registers and the
-store-status table are at the west end. The ``wake_`` and cancel registers,
-the AHB slave and the ``fabric_clk`` tree are at the east end.
+Each end of the spine has 2,027 tracks of M4 and M6 together. The pins take
+every second track, so the east end is 71% filled and the west end 59%. In
+the spine the dispatch register, the crossbar and the credit register sit at
+the centre, fill stage 1 in the west half and stage 2 in the east half. The
+``stq_`` registers and the store-status table are at the west end. The
+``wake_`` and cancel registers, the AHB slave and the ``fabric_clk`` tree
+are at the east end.
 
 Clocking
 --------
@@ -848,17 +946,28 @@ the 2.4% is shared.
      - 1.25 x full load
 
 The tile and top shares are the limits of the two levels at the full-load
-workload.
+workload. Neither power nor IR drop has been run yet.
 
 Timing budgets
 --------------
 
 Budgets are at SS, 0.63 V, 100 C, at the period of 1066.67 ps, with 32 ps of
-setup uncertainty and a 5% derate on the data path. Cell delays are read
-from the kit's SS Liberty tables at 40 ps input slew and the load shown.
-Wire delays use the platform's layer resistance and capacitance with
-buffers about every 80 um. All figures in this section are estimates, to be
-replaced by placed timing.
+setup uncertainty and a 5% derate on the data path. The tables in this
+section were worked out by hand at ``DEPTH`` 24 before the first synthesis.
+Cell delays are read from the kit's SS Liberty tables at 40 ps input slew
+and the load shown. Wire delays use the platform's layer resistance and
+capacitance with buffers about every 80 um. They remain estimates. The
+placed figures of Run 02, with ideal clocks, replace them where they exist.
+
+* The tile meets the clock at +7.7 ps after placement repair. Before repair
+  its worst path was the ``grant_valid`` register to its output pin, 43.5 ps
+  short of the first output budget.
+* The top misses by 64.4 ps (TNS -2.73 ns) on three groups of paths, each
+  ending at a tile pin whose budget was a first guess: the barrier lookup to
+  ``alloc0_barrier`` (766 ps against 550), the flush register to
+  ``flush_age`` (273 ps against 150), and the crossbar payload to the source
+  tags (548 ps against 450). The tile's budgets are to be derived from the
+  top's placed arrivals.
 
 The data path may take (1066.67 - 32 - setup) / 1.05. With the scan flop's
 setup of 33 ps at RVT and 25 ps at LVT that is 954 ps and 962 ps.
@@ -925,14 +1034,15 @@ Select cycle
 
 The RVT slack is within the error of this estimate, so we plan LVT cells on
 the select path. The logic depth is the same from ``DEPTH`` 16 to 32, and
-the wire steps grow with the square root of the tile area.
+the wire steps grow with the square root of the tile area, so the table is
+conservative at 16.
 
 Wakeup broadcast
 ~~~~~~~~~~~~~~~~
 
 The longest broadcast runs from a grant register in a tile at one end of
 the die to the comparators of a tile at the other end, about 250 um across
-the spine (three columns of 67.3 um and the spine's height) and up to 140 um
+the spine (three columns of 65.7 um and the spine's height) and up to 120 um
 inside the receiving tile.
 
 .. list-table::
@@ -971,14 +1081,16 @@ inside the receiving tile.
      - +293
 
 The table assumes that the isolation enable reaches the AND gates before the
-broadcast, about 320 ps into the cycle. A registered ``busy`` with a copy for
-each group of about 50 gates arrives near 180 ps. ``alloc0_valid`` comes from
-the crossbar and reaches the tile pin near 400 ps, and with its fan-out to
-about 400 gates the enable arrives near 630 ps, which would take about 330
-ps from the RVT slack. The ``block_active`` gate in the top collects
-``busy`` from all eight tiles before it can pass the ``ext_`` lanes, about
-500 ps after the lanes leave their register. Placed timing of the broadcast
-path must include these enables.
+broadcast, about 320 ps into the cycle. The entry comparators are gated by
+the tile's ``busy`` register, which reaches them through its buffers near
+200 ps (estimate). The allocation comparators are gated by
+``alloc0_valid``, which comes through the crossbar late in the cycle, but
+their own source tags come through the crossbar later still, so the enable
+does not lengthen their path. In the top the ``wake_`` lanes are gated by
+``active_q`` and the dispatch register's valid bits, both registers. Gating
+the entries with ``busy | alloc0_valid``, or the lanes with the tiles'
+``busy`` outputs of the same cycle, would have put enables near 630 ps and
+500 ps on this path.
 
 Clock-gate enables
 ~~~~~~~~~~~~~~~~~~
@@ -987,7 +1099,9 @@ An enable must meet the setup of the gate's latch (71 ps for ``ICGx1`` at
 RVT) at the gate's own clock arrival, which is earlier than that of the
 flops that launch the enable. We take the root gate as 340 ps early, the
 tile gate as 150 ps early and a leaf-level gate as 60 ps early. These
-latencies are estimates until the clock tree is built.
+latencies are estimates until the clock trees are built. The placement runs
+time every gate enable with ideal clocks, and no gating check failed in
+Run 02.
 
 .. list-table::
    :header-rows: 1
@@ -1055,18 +1169,18 @@ Other paths
        the grant, gate the valid bits
      - +80
      - +240
-   * - credit return
+   * - credit return in one cycle (not built)
      - ``flush_age`` across the spine, compare in every entry, count of
        leaving entries, back across the spine, add, credit register
      - -770
      - -480
 
 The barrier path needs LVT and the flush compare of all 64 table entries in
-parallel with the index decode. The credit return path does not fit the
-cycle at either threshold, because it crosses the spine twice around a
-compare and a ``DEPTH``-input count. Registering ``free_count`` in the tile
-would close it, but returns credits one cycle later at the port, so the
-change goes through the design review before the RTL.
+parallel with the index decode. Placed, it is the worst path of the top
+(see above). The credit return path does not fit the cycle at either
+threshold, because it crosses the spine twice around a compare and a
+``DEPTH``-input count. The tile therefore registers its counts, and credits
+return one cycle later at the port (see Credits).
 
 Age tag bound
 -------------
@@ -1076,9 +1190,10 @@ f when (a - f) mod 1024 < 512. This is exact while two live tags are less
 than 512 apart. The core keeps fewer than 512 memory micro-ops between
 dispatch and retire, and the block itself holds at most 8 ``DEPTH`` + 16
 (the entries, the dispatch register and the slots at the port), which is
-272 at ``DEPTH`` 32. Nine bits would give a half-space of 256, which
-8 ``DEPTH`` + 16 reaches at ``DEPTH`` 30. The testbench asserts in every
-run that fewer than 512 memory micro-ops are live.
+144 at ``DEPTH`` 16 and 272 at ``DEPTH`` 32. Nine bits would give a
+half-space of 256, which 8 ``DEPTH`` + 16 reaches at ``DEPTH`` 30. The
+testbench asserts in every run that fewer than 512 memory micro-ops are
+live.
 
 Libraries and corners
 ---------------------
@@ -1112,28 +1227,31 @@ also passes ``+period_ns=1.06667``.
        ``FIGURE wakeup_loop_cycles``, and gives the full-load activity.
    * - ``test=idle``
      - clocks on, no dispatch, queues empty, random ``wake_``, ``cancel_``
-       and ``stq_`` traffic. Gives the idle activity.
+       and ``stq_`` traffic. Gives the idle activity. Ends with a ``wake_``
+       in the cycle of the first dispatch into an empty block.
    * - ``test=partial``
      - tiles 0 and 4 loaded at full rate, the other six empty. Gives the
-       partial-load activity.
+       partial-load activity. Ends like ``test=idle``.
    * - ``test=cancel``
      - misses with chains L, D, E across tiles, cancels in the apply cycle
        against grants and broadcasts, cancels for dropped loads, ``wake_``
        and cancel on one source
    * - ``test=flush``
      - flushes with slots in transit, with grants of removed and older
-       entries, with stores in the table, and at the largest age span that
-       ``DEPTH`` allows
+       entries, with a flush group allocated in the cycle of a grant
+       broadcast on its tag, with stores in the table, and at an age span
+       beyond eight full queues
    * - ``test=barrier``
      - loads behind stores, events in the lookup cycle, a store and a
-       younger load in one group, wrap bits, loads naming removed stores
+       younger load in one group, wrap bits, loads naming flushed stores
    * - ``test=reset_core``
-     - core reset alone in mid-traffic, during an AHB transfer and during
-       fill beats, a dispatch in cycle 4, a fill beat in the first cycle
-       after reset
+     - one-cycle and longer core resets alone in mid-traffic and during AHB
+       writes, a transfer started inside a reset, dispatch attempts up to
+       the start-up credits, fill beats during and right after a reset, an
+       access in the first cycle after
    * - ``test=reset_fabric``
-     - fabric reset alone during an AHB transfer, an access in the first
-       cycle after it
+     - fabric resets alone during a read and a write, at every wait state
+       of each, with the next transfer in the first cycle after
    * - ``test=breach``
      - three slots to one queue, a slot without a credit, ``STATUS`` read
        over AHB, credit return of dropped slots
@@ -1144,6 +1262,26 @@ also passes ``+period_ns=1.06667``.
      - mixed random traffic of every kind
    * - ``test=random +seed=2``
      - the same with a second seed
+
+At commit d1e0195 all twelve runs pass in Verilator and in the four-state
+simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (``test=workload``)
+     - requirement
+     - measured
+   * - ``issue_rate``
+     - 1 per pipe per cycle
+     - 1.000
+   * - ``dispatch_to_issue_cycles``
+     - at most 6
+     - 3
+   * - ``wakeup_loop_cycles``
+     - 2
+     - 2
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -1195,40 +1333,59 @@ global placement with an equivalence proof of its netlist, and the early
 sign-off checks of each level. ``make signoff`` rebuilds both levels from a
 clean checkout and runs everything.
 
-Estimates
----------
+Figures
+-------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 26 22 30 22
 
    * - figure
-     - planning value
-     - replaced by
-   * - tile cells and ``DEPTH``
-     - 23,000, ``DEPTH`` 24
-     - first synthesis
-   * - average cell area
+     - planned
+     - current
+     - source
+   * - ``DEPTH``
+     - 24
+     - 16
+     - Run 01
+   * - tile cells
+     - 23,000
+     - 21,838 (23,356 in the trial synthesis), 25,564 placed
+     - Run 01, Run 02
+   * - top cells
+     - 16,000
+     - 23,120 (25,211 in the trial synthesis), 51,606 placed
+     - Run 01, Run 02
+   * - average cell area with scan flops
      - 0.14 um2
-     - first synthesis
+     - 0.149 um2
+     - Run 02 floorplan
    * - tile outline
      - 55.30 by 120.96 um
-     - first synthesis
+     - 54.864 by 120.960 um, 51.9%
+     - Run 02 floorplan
    * - spine height
      - 45.09 um, band 25.11 um
-     - global route of the top
+     - 55.62 um, band 25.38 um, derived from the pins. The global route
+       overflows, so this is open.
+     - Run 02
    * - die outline
      - 267.2 by 297.0 um
-     - first synthesis and global route
+     - 262.224 by 308.340 um, aspect 1.176
+     - Run 02 floorplan
+   * - tile and top timing at SS, ideal clocks
+     - as tabled
+     - tile +7.7 ps, top -64.4 ps after placement repair
+     - Run 02
    * - scan chain lengths
      - 2,400, 1,200, under 100
+     - about 1,500, 1,250, under 100 (estimate)
      - scan insertion
    * - clock latencies of the gates
      - 340, 150, 60 ps
+     - estimate
      - clock tree
-   * - path slacks
-     - as tabled
-     - placed timing
    * - bump sites on the die
      - about 30
+     - estimate
      - grid of the top
