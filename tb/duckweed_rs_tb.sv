@@ -934,6 +934,75 @@ module duckweed_rs_tb;
   endtask
 
   // STORE BARRIER
+  // A load that names a flushed store must issue three cycles after dispatch, because no event will ever come
+  // for that store. Each round flushes eight stores before they issue, then sends loads on exactly their pointers
+  // in the flush group and in a later group. Correct-path stores take the pointers again, so eight rounds visit
+  // every index of the store-status table.
+  task automatic flushed_store_sweep();
+    int        gate;
+    bit [9:0]  flush_age;
+    bit [6:0]  pointer [8];
+    bit [9:0]  load_age [16];
+    bit [31:0] load_serial [16];
+    bit [63:0] visited;
+    int        span;
+    visited = '0;
+    for (int round = 0; round < 8; round++) begin
+      while (!env.settled()) tick();
+
+      // wrong path, waiting on a tag that comes only after the flush
+      gate = env.take_tag();
+      flush_age = env.next_age;
+      for (int n = 0; n < 8; n++) begin
+        void'(env.put_op(4 + n / 2, 2, 1'b0, gate));
+        pointer[n] = env.last_store_pointer(0);
+        visited[pointer[n][5:0]] = 1'b1;
+      end
+      tick();
+      ticks(2);
+
+      // loads with the flush
+      env.put_flush(flush_age);
+      for (int n = 0; n < 8; n++) void'(env.put_op(n, 1, 1'b1, 0, 0, 1'b1, int'(pointer[n])));
+      tick();
+      for (int n = 0; n < 8; n++) begin
+        load_age[n] = flush_age + 10'(n);
+        load_serial[n] = env.rob[load_age[n]].serial;
+        if (!env.stq_watch[pointer[n]]) env.fail($sformatf("bench: store %h was not flushed", pointer[n]));
+      end
+      ticks(2);
+
+      // loads in a later group
+      for (int n = 0; n < 8; n++) void'(env.put_op((n + 3) % 8, 1, 1'b1, 0, 0, 1'b1, int'(pointer[n])));
+      tick();
+      for (int n = 0; n < 8; n++) begin
+        load_age[8 + n] = env.next_age - 10'd8 + 10'(n);
+        load_serial[8 + n] = env.rob[load_age[8 + n]].serial;
+      end
+      ticks(6);
+      for (int n = 0; n < 16; n++) begin
+        if (env.rob[load_age[n]].sptr != pointer[n % 8] || !env.rob[load_age[n]].load) begin
+          env.fail($sformatf("bench: micro-op of age %0d is not the load on %h", load_age[n], pointer[n % 8]));
+        end
+        span = env.issue_span(load_age[n], load_serial[n]);
+        if (span != 3) begin
+          env.fail($sformatf("load of age %0d on flushed store %h issued %0d cycles after dispatch, not 3",
+                             load_age[n], pointer[n % 8], span));
+        end
+      end
+      env.wake_gate(gate);
+
+      // correct path on the same pointers
+      for (int n = 0; n < 8; n++) begin
+        void'(env.put_op(4 + n / 2, 2, 1'b0));
+        if (env.last_store_pointer(0) != pointer[n]) env.fail("bench: store pointer was not reused after the flush");
+      end
+      tick();
+    end
+    if (visited != '1) env.fail($sformatf("bench: flushed-store sweep left indices out: %h", ~visited));
+    env.require_seen(SEEN_BARRIER_FLUSH, "flushed store at lookup");
+  endtask
+
   task automatic run_barrier();
     int       gate;
     int       other;
@@ -1046,6 +1115,8 @@ module duckweed_rs_tb;
     env.wake_gate(gate);
     ticks(20);
 
+    flushed_store_sweep();
+
     // random traffic with many barriers
     env.auto_dispatch = 1'b1;
     env.barrier_percent = 50;
@@ -1071,7 +1142,9 @@ module duckweed_rs_tb;
 
   // CONTRACT BREACH
   task automatic run_breach();
-    int gate;
+    int        gate;
+    int        returned;
+    bit [31:0] dropped_before;
     env.quiet_profile();
     start_run();
     env.breach_allowed = 1'b1;
@@ -1112,6 +1185,27 @@ module duckweed_rs_tb;
     reg_read(ADDRESS_STATUS);
     env.wake_gate(gate);
     ticks(10);
+
+    // all eight slots to one queue: two taken, six dropped, for each queue in turn
+    for (int queue = 0; queue < 8; queue++) begin
+      reg_read(12'h038);
+      dropped_before = result_data;
+      for (int n = 0; n < 8; n++) void'(env.put_op(queue, 0, 1'b0));
+      tick();
+      ticks(3);
+      returned = int'(env.last_out.credit_count[6 * queue +: 6]);
+      if (returned != 6) env.fail($sformatf("credit_count[%0d] is %0d two cycles after six drops, not 6", queue, returned));
+      ticks(4);
+      reg_read(ADDRESS_STATUS);
+      if (result_data != 32'(1) << queue) env.fail($sformatf("STATUS reads %h after six drops in queue %0d", result_data, queue));
+      reg_read(12'h038);
+      if (result_data - dropped_before != 32'd6) begin
+        env.fail($sformatf("counter 14 rose by %0d for six drops in queue %0d", result_data - dropped_before, queue));
+      end
+      reg_write(ADDRESS_STATUS, 32'(1) << queue);
+    end
+    ticks(3);
+    reg_read(ADDRESS_STATUS);
     reg_write(ADDRESS_COUNT_EN, 32'h0);
     reg_read(12'h020);
     reg_read(12'h038);

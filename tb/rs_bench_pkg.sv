@@ -741,6 +741,7 @@ package rs_bench_pkg;
     bit [6:0]  sptr;
     bit [31:0] dispatch_cycle;
     bit        issued_once;
+    bit [31:0] issue_cycle;
   } op_t;
 
   // PIPE AND WRITEBACK EVENTS
@@ -868,6 +869,12 @@ package rs_bench_pkg;
       return rob[age].live && rob[age].serial == serial;
     endfunction
 
+    // cycles from dispatch to the first issue of a micro-op, or -1 before it issues
+    function int issue_span(bit [9:0] age, bit [31:0] serial);
+      if (rob[age].serial != serial || !rob[age].issued_once) return -1;
+      return int'(rob[age].issue_cycle) - int'(rob[age].dispatch_cycle);
+    endfunction
+
     function void reset_tags();
       tag_free.delete();
       tag_parked.delete();
@@ -984,6 +991,7 @@ package rs_bench_pkg;
         age = flush_age + 10'(n);
         if (rob[age].store) begin
           live_stores--;
+          stq_watch[rob[age].sptr] = 1'b1;
           if (!rolled) store_next = rob[age].sptr;
           rolled = 1'b1;
         end
@@ -1017,7 +1025,10 @@ package rs_bench_pkg;
       op.dispatch_cycle = core_cycle;
       rob[age] = op;
       rob_count++;
-      if (slot.store) live_stores++;
+      if (slot.store) begin
+        live_stores++;
+        stq_watch[slot.sptr] = 1'b0;
+      end
       if (slot.dest_valid) begin
         tag_producer_load[slot.dest_tag] = slot.load;
         producer_age.push_back(age);
@@ -1119,6 +1130,7 @@ package rs_bench_pkg;
     bit [6:0]     retire_queue [$];
     bit [6:0]     extra_resolve [$];
     bit [6:0]     extra_retire [$];
+    bit           stq_watch [128];   // pointers of flushed stores, until a new store takes them
     bit [7:0]     cancel_sent [64];
     bit [7:0]     load_on_issue [64];
     bit           force_miss [256];
@@ -1145,6 +1157,7 @@ package rs_bench_pkg;
       retire_queue.delete();
       extra_resolve.delete();
       extra_retire.delete();
+      for (int pointer = 0; pointer < 128; pointer++) stq_watch[pointer] = 1'b0;
       for (int n = 0; n < 64; n++) begin
         cancel_sent[n] = '0;
         load_on_issue[n] = '0;
@@ -1264,6 +1277,7 @@ package rs_bench_pkg;
     int        dispatched_in_window;
     bit        window_open;
     int        window_cycles;
+    design_outputs_t last_out;
 
     function void compare_field(string name, int pipe, logic [63:0] got, bit [63:0] want);
       if (got !== 64'(want)) begin
@@ -1361,6 +1375,7 @@ package rs_bench_pkg;
               span = core_cycle - int'(rob[age].dispatch_cycle);
               if (span < dispatch_to_issue_best) dispatch_to_issue_best = span;
               rob[age].issued_once = 1'b1;
+              rob[age].issue_cycle = core_cycle;
             end
             if (rob[age].src1_wait && tag_producer_load[rob[age].src1_tag]) begin
               span = core_cycle - tag_producer_issue[rob[age].src1_tag];
@@ -1602,6 +1617,9 @@ package rs_bench_pkg;
         end
       end
       resolve_queue = pending;
+      for (int n = 0; n < lane; n++) begin
+        if (stq_watch[cycle_resolve_ptr[n]]) fail($sformatf("bench: resolve event on %h, a flushed store", cycle_resolve_ptr[n]));
+      end
       for (int n = lane; n < 4; n++) begin
         if (rng.chance(noise_stq_percent)) begin
           cycle_resolve_valid[n] = 1'b1;
@@ -1618,6 +1636,9 @@ package rs_bench_pkg;
         cycle_retire_valid[lane] = 1'b1;
         cycle_retire_ptr[lane] = retire_queue.pop_front();
         lane++;
+      end
+      for (int n = 0; n < lane; n++) begin
+        if (stq_watch[cycle_retire_ptr[n]]) fail($sformatf("bench: retire event on %h, a flushed store", cycle_retire_ptr[n]));
       end
       for (int n = lane; n < 2; n++) begin
         if (rng.chance(noise_stq_percent)) begin
@@ -1978,6 +1999,7 @@ package rs_bench_pkg;
       if (core_cycle > cycle_limit) fail("watchdog: cycle limit reached");
       if (model.depth == 0 && model.since_reset == 4 && !core_reset_hold) learn_depth(out);
       if (checks_on) check_outputs(out);
+      last_out = out;
       status_history.push_back(model.status);
       observe_outputs();
       settle_pipes();
