@@ -54,11 +54,11 @@ ci-early: $(BUILD_DIR)/rs_tile/global_place.def top-synth
 	$(SIGNOFF) run signoff/duckweed_rs.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/duckweed_rs/synth/duckweed_rs.v
 
 ci-floorplan: $(BUILD_DIR)/rs_tile/global_place.def
-	scripts/check_floorplan.sh rs_tile $(BUILD_DIR)/rs_tile/global_place.def
-	cp $(BUILD_DIR)/rs_tile/global_place.def $(BUILD_DIR)/rs_tile/pin_off_edge.def
-	bash tests/faults/tile_pin_off_edge.sh $(BUILD_DIR)/rs_tile/pin_off_edge.def
-	! scripts/check_floorplan.sh rs_tile $(BUILD_DIR)/rs_tile/pin_off_edge.def > $(BUILD_DIR)/rs_tile/pin_off_edge.log 2>&1
-	grep FAIL $(BUILD_DIR)/rs_tile/pin_off_edge.log
+	FLOW_HOME=$(FLOW_HOME) scripts/check_floorplan.sh rs_tile $<
+	cp $< $(BUILD_DIR)/rs_tile/fault_pin_off_edge.def
+	tests/faults/tile_pin_off_edge.sh $(BUILD_DIR)/rs_tile/fault_pin_off_edge.def
+	! FLOW_HOME=$(FLOW_HOME) scripts/check_floorplan.sh rs_tile $(BUILD_DIR)/rs_tile/fault_pin_off_edge.def > $(BUILD_DIR)/rs_tile/floorplan_fault.log 2>&1
+	grep '^FAIL .*on the top edge, not: busy' $(BUILD_DIR)/rs_tile/floorplan_fault.log
 
 clean:
 	rm -rf $(BUILD_DIR)/*

@@ -25,37 +25,51 @@ set core [at_mean_arrival core_clk]
 
 # RESET
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-set_input_delay {*}$core -max 300 [get_ports core_rst_n]
+set_input_delay {*}$core -max 590 [get_ports core_rst_n]
 
 # ALLOCATION AND FLUSH
-set alloc {}
-foreach field {uop* load store dest_valid dest_tag* src1_* src2_* sptr* age*} {
-  lappend alloc alloc0_$field alloc1_$field
+# Input budgets are the top's placed arrivals at the tile pins plus 10% for
+# routing, rounded up to 10 ps.
+set payload {}
+foreach field {uop* load store dest_valid dest_tag* sptr* age*} {
+  lappend payload alloc0_$field alloc1_$field
 }
-set_input_delay {*}$core -min 0 [get_ports $alloc]
-set_input_delay {*}$core -max 450 [get_ports $alloc]
+set_input_delay {*}$core -min 0 [get_ports $payload]
+set_input_delay {*}$core -max 810 [get_ports $payload]
+set_input_delay {*}$core -min 0 [get_ports {alloc0_src* alloc1_src*}]
+set_input_delay {*}$core -max 610 [get_ports {alloc0_src* alloc1_src*}]
 set_input_delay {*}$core -min 0 [get_ports {alloc0_valid alloc1_valid}]
-set_input_delay {*}$core -max 300 [get_ports {alloc0_valid alloc1_valid}]
+set_input_delay {*}$core -max 450 [get_ports {alloc0_valid alloc1_valid}]
 set_input_delay {*}$core -min 0 [get_ports *_barrier]
-set_input_delay {*}$core -max 550 [get_ports *_barrier]
+set_input_delay {*}$core -max 850 [get_ports *_barrier]
 set_input_delay {*}$core -min 0 [get_ports flush_*]
-set_input_delay {*}$core -max 150 [get_ports flush_*]
+set_input_delay {*}$core -max 300 [get_ports flush_*]
 
 # WAKEUP, CANCEL AND STORE EVENTS
+# The broadcasts keep 320 ps, below the top's 334 ps, because they start the
+# tile's own wakeup-to-select path. The top must deliver them earlier.
 set_input_delay {*}$core -min 0 [get_ports bcast_*]
 set_input_delay {*}$core -max 320 [get_ports bcast_*]
 set_input_delay {*}$core -min 0 [get_ports ext_*]
-set_input_delay {*}$core -max 450 [get_ports ext_*]
-set_input_delay {*}$core -min 0 [get_ports {cancel_pipe* stq_*}]
-set_input_delay {*}$core -max 300 [get_ports {cancel_pipe* stq_*}]
+set_input_delay {*}$core -max 570 [get_ports ext_*]
+set_input_delay {*}$core -min 0 [get_ports cancel_pipe*]
+set_input_delay {*}$core -max 710 [get_ports cancel_pipe*]
+set_input_delay {*}$core -min 0 [get_ports stq_*]
+set_input_delay {*}$core -max 410 [get_ports stq_*]
 
 # ISSUE, GRANT AND CREDITS
+# Output budgets are the time that the top's paths take from the tile pin,
+# uncertainty included.
 set_output_delay {*}$core -min 0 [get_ports issue_*]
-set_output_delay {*}$core -max 600 [get_ports issue_*]
-set_output_delay {*}$core -min 0 [get_ports {grant_* busy}]
-set_output_delay {*}$core -max 930 [get_ports {grant_* busy}]
-set_output_delay {*}$core -min 0 [get_ports {free_count* drop_count*}]
-set_output_delay {*}$core -max 150 [get_ports {free_count* drop_count*}]
+set_output_delay {*}$core -max 820 [get_ports issue_*]
+set_output_delay {*}$core -min 0 [get_ports grant_*]
+set_output_delay {*}$core -max 930 [get_ports grant_*]
+set_output_delay {*}$core -min 0 [get_ports busy]
+set_output_delay {*}$core -max 490 [get_ports busy]
+set_output_delay {*}$core -min 0 [get_ports free_count*]
+set_output_delay {*}$core -max 650 [get_ports free_count*]
+set_output_delay {*}$core -min 0 [get_ports drop_count*]
+set_output_delay {*}$core -max 820 [get_ports drop_count*]
 
 # SCAN
 set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en test_mode}]

@@ -18,5 +18,38 @@ set name [[ord::get_db_block] getName]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_[string tolower $corner] $::env(VIEW_DIR)/${name}_[string tolower $corner].lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+  set lef $::env(VIEW_DIR)/$name.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # M6 OBSTRUCTIONS
+  # The tile routes its signals up to M5, and M6 holds only the supply
+  # straps. The whole-layer M6 blockage is replaced by the straps
+  # themselves, so that the top can route across the tile on M6 between them.
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set rects {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+        lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+          [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+          [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+      }
+    }
+  }
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set obstruction [string first "\n  OBS\n" $text]
+  set whole {    LAYER M6 ;\n     RECT  [-0-9. ]+ ;\n}
+  if {$obstruction < 0 || ![llength $rects] ||
+      ![regsub -start $obstruction $whole $text "    LAYER M6 ;\n[join $rects \n]\n" text]} {
+    error "no M6 obstruction or no M6 strap in $lef"
+  }
+  set file [open $lef w]
+  puts -nonewline $file $text
+  close $file
+  puts "M6 obstruction: [llength $rects] straps"
 }

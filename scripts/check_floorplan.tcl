@@ -31,7 +31,7 @@ set die_height [um [$die dy]]
 set level $::env(CHECK_LEVEL)
 
 # ROUTING LAYERS
-set top_layer [dict get {rs_tile M6 duckweed_rs M7} $level]
+set top_layer [dict get {rs_tile M5 duckweed_rs M7} $level]
 verdict [expr {[setting MAX_ROUTING_LAYER] eq $top_layer && [setting MIN_ROUTING_LAYER] eq "M2"}] \
   "routing layers M2 to [setting MAX_ROUTING_LAYER], limit $top_layer"
 set allowed [dict get {rs_tile {M3 M5} duckweed_rs {M4 M5 M6 M7}} $level]

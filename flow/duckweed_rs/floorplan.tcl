@@ -59,7 +59,9 @@ odb::dbBlockage_create $block [$die xMin] $band_bottom [$die xMax] $band_top
 # run down over the north tiles on M7. Issue leaves on the south edge, each
 # pipe over the column of its tile. Wakeup, cancel, AHB, the fabric clock and
 # the fill output leave east, store events and the fill input west, all at
-# the height of the spine. Scan ports sit north over the outer columns.
+# the height of the spine. Scan ports sit on the north edge: scan_en,
+# test_mode and the top's own chains over the outer columns, and the
+# tile chains over their tiles.
 proc edge_names {block patterns} {
   set names {}
   foreach bterm [$block getBTerms] {
@@ -84,10 +86,24 @@ set clock_x [expr {1.728 * round(($middle_left + $middle_right) / 2 / 1.728) + 0
 place_pin -pin_name core_clk -layer M7 -location [list $clock_x $die_height] -pin_size {0.064 0.864}
 set_io_pin_constraint -pin_names [edge_names $block {disp_* core_rst_n credit_*}] \
   -region top:[span $middle_left $middle_right]
-set_io_pin_constraint -pin_names [edge_names $block {scan_en test_mode scan_in*}] \
+# These patterns are read as lists, hence the doubled backslashes.
+set_io_pin_constraint -pin_names [edge_names $block {scan_en test_mode scan_in\\[1[6-9]\\]}] \
   -region top:[span [lindex $columns 0] [expr {[lindex $columns 0] + $tile_width}]]
-set_io_pin_constraint -pin_names [edge_names $block {scan_out*}] \
+set_io_pin_constraint -pin_names [edge_names $block {scan_out\\[1[6-9]\\]}] \
   -region top:[span [lindex $columns 3] [expr {[lindex $columns 3] + $tile_width}]]
+
+# Scan bits 2N and 2N+1 serve tile N. Its scan pins sit over its own
+# column, so that a south tile's scan_out runs straight up on M7 rather than
+# across the die to the far column.
+for {set tile 0} {$tile < 8} {incr tile} {
+  set x [lindex $columns [expr {$tile % 4}]]
+  set names {}
+  foreach bit [list [expr {2 * $tile}] [expr {2 * $tile + 1}]] {
+    lappend names [format {scan_in\[%d\]} $bit] [format {scan_out\[%d\]} $bit]
+  }
+  set_io_pin_constraint -pin_names [edge_names $block $names] \
+    -region top:[span [expr {$x + $tile_width / 4}] [expr {$x + 3 * $tile_width / 4}]]
+}
 
 # Issue bits are grouped by pipe: bit i of a bus of 8 w bits is pipe i / w.
 proc bus_bits {block bus} {

@@ -26,7 +26,7 @@ export KEEP_VARS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/rs_tile/pdn.tcl
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+export MAX_ROUTING_LAYER = M5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

@@ -1,9 +1,10 @@
 # PIN GROUPS
-# Every signal pin is on the spine edge (the top edge as drawn). From left to
-# right: allocation and flush from the crossbar, then reset, scan, store
-# events and cancel, then the broadcasts and external wakeups that feed the
-# comparators, then issue, grant and the credit outputs. Each group gets a
-# share of the edge in proportion to its pin count.
+# Every signal pin is on the spine edge (the top edge as drawn). The
+# allocation buses come from the crossbar at the centre of the spine, so they
+# take the middle of the edge, away from the middle channel's mouth. From
+# left to right: issue, then reset, scan, store events, cancel and external
+# wakeups, then grant and credits, allocation and flush, and the broadcasts.
+# Each group gets a share of the edge in proportion to its pin count.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -12,10 +13,11 @@ set right [expr {double([$die xMax]) / $dbu}]
 set top [expr {double([$die yMax]) / $dbu}]
 
 set groups {
+  {issue_*}
+  {core_rst_n scan_* test_mode stq_* cancel_pipe* ext_*}
+  {grant_* free_count* drop_count* busy}
   {alloc0_* alloc1_* flush_*}
-  {core_rst_n scan_* test_mode stq_* cancel_pipe*}
-  {bcast_* ext_*}
-  {issue_* grant_* free_count* drop_count* busy}
+  {bcast_*}
 }
 set members {}
 foreach patterns $groups {
