@@ -168,7 +168,7 @@ $(BUILD_DIR)/$(1)/reports/global_route/congestion.rpt: $$($(1)_RESULTS)/3_6_plac
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/global_route.tcl > $$(@D).log 2>&1
 	grep -A10 'Final congestion report' $$(@D).log
 endef
-$(eval $(call placed_reports,rs_tile,,M6))
+$(eval $(call placed_reports,rs_tile,,M5))
 $(eval $(call placed_reports,duckweed_rs,$(abspath $(TILE_VIEWS))/rs_tile_ss.lib,M7))
 
 .PHONY: tile-reports top-reports
