@@ -1,0 +1,7 @@
+run,commit,level,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,record
+01,c6278e7,rs_tile,synthesis,+7,0,not run,not run,not run,2604,23356,01-depth.rst
+01,42883d2,duckweed_rs,synthesis,-85,not run,not run,not run,not run,n/a (tiles as timing models),25211,01-depth.rst
+02,88f299f,rs_tile,placement,+7.7,0,not run,17,not run,3523,25564,02-first-placement.rst
+02,88f299f,duckweed_rs,placement,-64.4,-2.73,not run,80337,not run,6099,51606,02-first-placement.rst
+04,4074602,rs_tile,placement,+12.4,0,not run,32,not run,3650,27987 with taps,04-budgets-and-congestion.rst
+04,4074602,duckweed_rs,placement,-30.9,-0.125,not run,4406,not run,60120 with tiles,62052 with taps and tiles,04-budgets-and-congestion.rst

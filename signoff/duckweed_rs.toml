@@ -1,0 +1,27 @@
+include = "signoff/duckweed_rs.limits.toml"
+design = "designs/duckweed_rs.json"
+
+[files]
+synth = "build/duckweed_rs/synth/duckweed_rs.v"
+def = "build/duckweed_rs/final/duckweed_rs.def"
+gds = "build/duckweed_rs/final/duckweed_rs.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/duckweed_rs.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/duckweed_rs.shift.sdc"]
+
+[[macro]]
+name = "rs_tile"
+lef = "build/rs_tile/views/rs_tile.lef"
+gds = "build/rs_tile/final/rs_tile.gds"
+lib = { slow = "build/rs_tile/views/rs_tile_ss.lib", typical = "build/rs_tile/views/rs_tile_tt.lib", fast = "build/rs_tile/views/rs_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
