@@ -127,3 +127,6 @@ dict for {clock ports} $chains {
     puts "Scan chain $scan_in -> $scan_out on $clock: [llength $order] flops"
   }
 }
+
+# The chain-end cells are new, so their supply pins join VDD and VSS here.
+global_connect

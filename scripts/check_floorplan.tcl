@@ -270,5 +270,42 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$loose == 0}] "$loose scan flops on no chain"
 
+# SUPPLIES AND MACROS
+# Every supply pin of every instance must sit on VDD or VSS, and every
+# macro must be placed whole inside the core without overlapping another.
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $want} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict [expr {![llength $unconnected]}] \
+  "[llength $unconnected] supply pins off VDD and VSS[expr {[llength $unconnected] ? ": [lrange $unconnected 0 4]" : ""}]"
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set illegal {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  if {![$macro isPlaced] || !$inside} { lappend illegal [$macro getName] }
+  foreach other $macros {
+    if {$other eq $macro || [string compare [$other getName] [$macro getName]] < 0} continue
+    set o [$other getBBox]
+    if {[$o xMin] < [$box xMax] && [$box xMin] < [$o xMax] && [$o yMin] < [$box yMax] && [$box yMin] < [$o yMax]} {
+      lappend illegal "[$macro getName]/[$other getName]"
+    }
+  }
+}
+verdict [expr {![llength $illegal]}] \
+  "[llength $macros] macros placed inside the core without overlap[expr {[llength $illegal] ? ", not: [lrange $illegal 0 4]" : ""}]"
+
 puts "floorplan check: $failures failed"
 exit [expr {$failures ? 1 : 0}]
