@@ -5,3 +5,5 @@ run,commit,level,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,re
 02,88f299f,duckweed_rs,placement,-64.4,-2.73,not run,80337,not run,6099,51606,02-first-placement.rst
 04,4074602,rs_tile,placement,+12.4,0,not run,32,not run,3650,27987 with taps,04-budgets-and-congestion.rst
 04,4074602,duckweed_rs,placement,-30.9,-0.125,not run,4406,not run,60120 with tiles,62052 with taps and tiles,04-budgets-and-congestion.rst
+05,a36f049,rs_tile,placement,+12.4,0,not run,32,not run,3650,27987 with taps,05-ci-and-floorplan-check.rst
+05,a36f049,duckweed_rs,placement,-30.9,-0.125,not run,4406,not run,60120 with tiles,62052 with taps and tiles,05-ci-and-floorplan-check.rst
