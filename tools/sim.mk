@@ -9,8 +9,8 @@ POPPY_RUNS := workload idle partial cancel flush barrier reset_core reset_fabric
 POPPY_SOURCES = tb/cells/ICGx1_ASAP7_75t_R.sv \
   $(shell $(PYTHON) -c "import json;d=json.load(open('designs/duckweed_rs.json'));print(' '.join(d['files']+d['bench']['files']))")
 
-.PHONY: sim-poppy
-sim-poppy:
+.PHONY: sim-four-state
+sim-four-state:
 	mkdir -p $(POPPY_DIR)
 	@pass=0; fail=0; \
 	for run in $(POPPY_RUNS); do \

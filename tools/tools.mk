@@ -146,8 +146,8 @@ $(TILE_EQ)/job.yaml: $(TILE_EQ)/in/ref.v $(TILE_EQ)/in/netlist.v $(BUILD_DIR)/rs
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" > $@
 
-.PHONY: tile-eqcheck
-tile-eqcheck: $(TILE_EQ)/job.yaml
+.PHONY: tile-equivalence
+tile-equivalence: $(TILE_EQ)/job.yaml
 	cd $(TILE_EQ) && $(EQCHECK) --config job.yaml
 
 # PLACED REPORTS
