@@ -47,7 +47,7 @@ ci-frontend:
 
 ci-tile-place: $(BUILD_DIR)/rs_tile/global_place.def
 
-ci-equivalence: tile-eqcheck
+ci-equivalence: tile-equivalence
 
 ci-early: $(BUILD_DIR)/rs_tile/global_place.def top-synth
 	$(SIGNOFF) run signoff/rs_tile.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/rs_tile/global_place.def

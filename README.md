@@ -71,7 +71,7 @@ platform, Verilator and Rumur (for `make model`).
 | command | what it does |
 | --- | --- |
 | `make sim` | the twelve testbench runs in Verilator |
-| `make sim-poppy` | the same runs in the four-state simulator |
+| `make sim-four-state` | the same runs in the four-state simulator |
 | `make model` | the Murphi models (outside CI) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, scan, placement of each level |
 | `make ci` | what CI runs |
