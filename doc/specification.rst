@@ -758,12 +758,24 @@ keeps the outline that comes closest to 52% without being squatter than
 1:2.2.
 
 The tile measured in Run 02 is 54.864 by 120.960 um, 1:2.205, at 51.9%
-utilization at floorplan. At 1:2.5 it would be near 52.2 by 127.2 um, and
+utilization at floorplan. With the budgets and pin order of Run 04 it is
+54.864 by 122.040 um, 1:2.224, at 52%. At 1:2.5 it would be near 52.2 by 127.2 um, and
 the die aspect would rise to about 1.28, which is not near-square.
 
 The 818 signal pins sit on the 54.864 um spine edge on M3 and M5. That edge
 has 1,524 M3 tracks (36 nm) and 1,143 M5 tracks (48 nm). Using every second
 track gives about 1,330 pin slots, 61% filled. The supply pins are on M6.
+
+The pins follow the data flow, from left to right as drawn: ``issue_``
+(117), then reset, scan, store events, cancel and external wakeups (137),
+then grant and credits (50), then allocation and flush (187), then the
+broadcasts (328). The allocation group takes the middle of the edge, where
+the buses from the crossbar arrive, with grant beside it because the grant
+outputs start the wakeup loop.
+
+The tile routes its signals on M2 to M5. M6 carries only its grid straps,
+and its abstract blocks M6 only at those straps, so the top can route
+horizontally on M6 over every tile.
 
 Spine
 ~~~~~
@@ -830,9 +842,13 @@ channels and the margins. Between 2,300 and 3,000 nets cross each vertical
 cut, against the 1,208 counted from the pins, so the derivation above holds
 for the buses but not for the top's own nets. Wider spines (47.5 to 60.5 um)
 tried at ``DEPTH`` 24 moved the overflow only between 69,000 and 112,000.
-The next step keeps the tile's signals on M2 to M5, so that its abstract
-leaves M6 free between its straps for the top's horizontal wiring. The spine
-height stays open until the top routes.
+
+Run 04 keeps the tile's signals on M2 to M5 and leaves M6 between its
+straps to the top. With the tile's budgets taken from the top and the tile
+pins ordered by data flow, the overflow falls to 4,406, with 2.0% of the
+die over capacity, at the ends of the middle channel and in channel 1. The
+spine stays at 55.62 um, and its height stays open until the top routes
+clean.
 
 Die outline
 ~~~~~~~~~~~
@@ -840,11 +856,12 @@ Die outline
 With margins of 5.184 um at the sides and 5.4 um at the top and bottom:
 
 * width 5.184 + 4 x 54.864 + 3 x 10.8 + 5.184 = 262.224 um,
-* height 5.4 + 120.96 + 55.62 + 120.96 + 5.4 = 308.340 um,
-* aspect 308.340 / 262.224 = 1.176, area 0.0809 mm2.
+* height 5.4 + 122.04 + 55.62 + 122.04 + 5.4 = 310.500 um,
+* aspect 310.500 / 262.224 = 1.184, area 0.0814 mm2.
 
-These are the figures of the floorplan in Run 02. They change with the
-spine if the route needs it, and the aspect must stay at most 1.2.
+These are the figures of the floorplan in Run 04 (Run 02 had 120.96 um
+tiles, 308.340 um and 1.176). They change with the spine if the route needs
+it, and the aspect must stay at most 1.2.
 
 Pins and top logic
 ~~~~~~~~~~~~~~~~~~
@@ -959,15 +976,99 @@ and the load shown. Wire delays use the platform's layer resistance and
 capacitance with buffers about every 80 um. They remain estimates. The
 placed figures of Run 02, with ideal clocks, replace them where they exist.
 
-* The tile meets the clock at +7.7 ps after placement repair. Before repair
-  its worst path was the ``grant_valid`` register to its output pin, 43.5 ps
-  short of the first output budget.
-* The top misses by 64.4 ps (TNS -2.73 ns) on three groups of paths, each
-  ending at a tile pin whose budget was a first guess: the barrier lookup to
-  ``alloc0_barrier`` (766 ps against 550), the flush register to
-  ``flush_age`` (273 ps against 150), and the crossbar payload to the source
-  tags (548 ps against 450). The tile's budgets are to be derived from the
-  top's placed arrivals.
+* In Run 02 the top missed by 64.4 ps (TNS -2.73 ns) on three groups of
+  paths, each ending at a tile pin whose budget was a first guess: the
+  barrier lookup to ``alloc0_barrier`` (766 ps against 550), the flush
+  register to ``flush_age`` (273 ps against 150), and the crossbar payload
+  to the source tags (548 ps against 450).
+* The tile's budgets are now derived from the top (table below). In Run 04
+  the tile meets the clock at +12.4 ps after placement repair, and the top
+  misses by 30.9 ps (TNS -125 ps), within the 5% of the period that the
+  placed stage allows. Its misses are the barrier pins of tiles 0, 2, 3 and
+  7 (911.6 ps against 880.7) and three bits of counter 14.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Each input budget is the top's placed arrival on the group's worst-slack
+path in Run 02 plus 10% for routing, rounded up to 10 ps. Each output
+budget is the period less the top's required time at the tile pin. The
+broadcast inputs stay at 0.32 ns, below the top's 0.334 ns, because they
+start the tile's own wakeup path, so the top must deliver them earlier. In
+shift mode every port has 3.2 ns (the top's 3.0 ns and 0.2 ns of wire).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 22 24
+
+   * - ports
+     - dir
+     - top arrival or need (ps)
+     - budget (ns)
+   * - ``alloc*_valid``
+     - in
+     - 402
+     - 0.45
+   * - ``alloc*`` payload (uop, kind, destination, pointer, age)
+     - in
+     - 730
+     - 0.81
+   * - ``alloc*_src*`` (tags and ready bits)
+     - in
+     - 548
+     - 0.61
+   * - ``alloc*_barrier``
+     - in
+     - 766
+     - 0.85
+   * - ``flush_*``
+     - in
+     - 273
+     - 0.30
+   * - ``bcast_*``
+     - in
+     - 334
+     - 0.32
+   * - ``ext_*``
+     - in
+     - 518
+     - 0.57
+   * - ``cancel_pipe``
+     - in
+     - 641
+     - 0.71
+   * - ``stq_*``
+     - in
+     - 366
+     - 0.41
+   * - ``core_rst_n``
+     - in
+     - 528
+     - 0.59
+   * - ``issue_*``
+     - out
+     - 816
+     - 0.82
+   * - ``grant_*``
+     - out
+     - 927
+     - 0.93
+   * - ``busy``
+     - out
+     - 486
+     - 0.49
+   * - ``free_count``
+     - out
+     - 649
+     - 0.65
+   * - ``drop_count``
+     - out
+     - 817
+     - 0.82
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - both
+     - top budget 0.50 and wire
+     - 0.70
 
 The data path may take (1066.67 - 32 - setup) / 1.05. With the scan flop's
 setup of 33 ps at RVT and 25 ps at LVT that is 954 ps and 962 ps.
@@ -1350,8 +1451,8 @@ Figures
      - Run 01
    * - tile cells
      - 23,000
-     - 21,838 (23,356 in the trial synthesis), 25,564 placed
-     - Run 01, Run 02
+     - 22,404 synthesized (23,356 in the trial synthesis)
+     - Run 01, Run 04
    * - top cells
      - 16,000
      - 23,120 (25,211 in the trial synthesis), 51,606 placed
@@ -1362,8 +1463,8 @@ Figures
      - Run 02 floorplan
    * - tile outline
      - 55.30 by 120.96 um
-     - 54.864 by 120.960 um, 51.9%
-     - Run 02 floorplan
+     - 54.864 by 122.040 um, 1:2.224, 52%
+     - Run 04 floorplan
    * - spine height
      - 45.09 um, band 25.11 um
      - 55.62 um, band 25.38 um, derived from the pins. The global route
@@ -1371,12 +1472,16 @@ Figures
      - Run 02
    * - die outline
      - 267.2 by 297.0 um
-     - 262.224 by 308.340 um, aspect 1.176
-     - Run 02 floorplan
+     - 262.224 by 310.500 um, aspect 1.184
+     - Run 04 floorplan
    * - tile and top timing at SS, ideal clocks
      - as tabled
-     - tile +7.7 ps, top -64.4 ps after placement repair
-     - Run 02
+     - tile +12.4 ps, top -30.9 ps after placement repair
+     - Run 04
+   * - top global-route overflow
+     - none
+     - 4,406 (2.0% of the die over capacity)
+     - Run 04
    * - scan chain lengths
      - 2,400, 1,200, under 100
      - about 1,500, 1,250, under 100 (estimate)
