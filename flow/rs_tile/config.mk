@@ -32,3 +32,13 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = core_clk scan_in[0] scan_out[0] core_clk scan_in[1] scan_out[1]
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/rs_tile/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60 \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/rs_tile/post_cts.tcl
+export TREE_SDC_FILE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 5
