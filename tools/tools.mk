@@ -174,3 +174,31 @@ $(eval $(call placed_reports,duckweed_rs,$(abspath $(TILE_VIEWS))/rs_tile_ss.lib
 .PHONY: tile-reports top-reports
 tile-reports: $(addprefix $(BUILD_DIR)/rs_tile/,place.def reports/place/wns.txt reports/global_route/congestion.rpt)
 top-reports: $(addprefix $(BUILD_DIR)/duckweed_rs/,place.def reports/place/wns.txt reports/global_route/congestion.rpt)
+
+# CLOCK TREE, ROUTING AND GDS
+# The tree starts from the timing-repaired placement. The flow's tree step
+# reads 3_place.odb, so that file takes the repaired placement, with its own
+# time stamp, which leaves the placement rules satisfied. The DEF and GDS are
+# copied to final/ for sign-off.
+define routing
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$($(1)_HOOKS)
+	rm -f $$($(1)_RESULTS)/4_* $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
+	cp -p $$< $$($(1)_RESULTS)/3_place.odb
+	$$(call orfs,$(1)) do-cts
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb
+	rm -f $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
+	$$(call orfs,$(1)) do-route
+$(BUILD_DIR)/$(1)/final/$(1).gds: $$($(1)_RESULTS)/5_route.odb
+	rm -f $$($(1)_RESULTS)/6_*
+	$$(call orfs,$(1)) do-finish do-gds
+	mkdir -p $$(@D)
+	cp $$($(1)_RESULTS)/6_final.def $$(@D)/$(1).def
+	cp $$($(1)_RESULTS)/6_final.v $$(@D)/$(1).v
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+endef
+$(eval $(call routing,rs_tile))
+
+.PHONY: tile-cts tile-route tile-gds
+tile-cts: $(rs_tile_RESULTS)/4_cts.odb
+tile-route: $(rs_tile_RESULTS)/5_route.odb
+tile-gds: $(BUILD_DIR)/rs_tile/final/rs_tile.gds
