@@ -7,3 +7,4 @@ run,commit,level,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,re
 04,4074602,duckweed_rs,placement,-30.9,-0.125,not run,4406,not run,60120 with tiles,62052 with taps and tiles,04-budgets-and-congestion.rst
 05,a36f049,rs_tile,placement,+12.4,0,not run,32,not run,3650,27987 with taps,05-ci-and-floorplan-check.rst
 05,a36f049,duckweed_rs,placement,-30.9,-0.125,not run,4406,not run,60120 with tiles,62052 with taps and tiles,05-ci-and-floorplan-check.rst
+06,b94e857,rs_tile,route,+1.5,0,+6.0 (FF),0,0 (router),not read,not read,06-tile-routed.rst
