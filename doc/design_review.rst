@@ -98,7 +98,7 @@ simulator. Layout results are from Run 02 (first placement of both levels).
        reports a cancel for every load it drops. S2 moved the apply cycle
        and set the encodings.
      - pipeline model with the chain L, D, E across tiles, ``test=cancel``
-     - ``test=cancel`` passes. Pipeline model (to be run).
+     - ``test=cancel`` passes. Pipeline model passes.
    * - R7
      - At ``DEPTH`` 30 and above the full-load run holds 8 ``DEPTH`` + 16
        live micro-ops, at least half of 512, and a flush with 9-bit tags
@@ -121,7 +121,7 @@ simulator. Layout results are from Run 02 (first placement of both levels).
      - message model, ``test=flush``, credit balance at the end of every
        run
      - ``test=flush`` passes, and the credit balance holds in all twelve
-       runs. Message model (to be run).
+       runs. Message model passes.
    * - R9
      - Two synchronizers on one asynchronous deassertion released rename a
        cycle after the block, and the start-up credits arrived while rename
@@ -186,7 +186,7 @@ simulator. Layout results are from Run 02 (first placement of both levels).
      - pipeline model, which also checks that stored age-1 and broadcast
        age-2 bits never occur, ``test=cancel``
      - ``test=cancel`` passes, with the apply cycle six cycles after the
-       grant. Pipeline model (to be run).
+       grant. Pipeline model passes.
    * - S3
      - A store removed by a flush never resolves or retires, so its table
        entry stayed pending. A later load naming that pointer, which the
@@ -196,7 +196,7 @@ simulator. Layout results are from Run 02 (first placement of both levels).
        removed store before the loads of the flush's group and later look
        up.
      - ``test=barrier`` (loads naming a flushed store), message model
-     - ``test=barrier`` passes. Message model (to be run).
+     - ``test=barrier`` passes. Message model passes.
    * - S4
      - Used directly, the core reset changed the slave's state between
        fabric clock edges, since its assertion is asynchronous. A reset of
@@ -243,8 +243,9 @@ simulator. Layout results are from Run 02 (first placement of both levels).
        allocation cycle. A true wakeup missed this way, from an older load
        that survives the flush, is covered by that load's later ``wake_``.
      - ``test=flush`` with a flush group allocated in the cycle of a grant
-       broadcast on its tag
-     - ``test=flush`` passes.
+       broadcast on its tag; message model
+     - ``test=flush`` passes. The message model fails without the rule
+       (the same case, found independently) and passes with it.
 
 Two points were noted without change.
 

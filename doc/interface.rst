@@ -187,7 +187,10 @@ Wakeup and cancel (east edge)
 
 External wakeups are not speculative. Every load's destination tag comes
 again on ``wake_`` when its data is written back, hit or miss. A flushed
-load never comes on ``wake_``.
+load never comes on ``wake_``. A load that misses, issued in cycle i, comes
+on ``wake_`` no earlier than cycle i+4, after its cancel. An earlier refill
+would wake dependents that the pipe is about to drop, and they would never
+be re-armed.
 
 Store status (west edge)
 ------------------------
@@ -215,6 +218,10 @@ Store status (west edge)
      - 14
      - 7
      - that store's pointer
+
+The store queue sends no event for a store that a flush removes, from the
+cycle after ``disp_flush`` on. A late event for it would clear the barrier
+of a load that waits on the next store to take the same pointer.
 
 Fill bus (west in, east out)
 ----------------------------

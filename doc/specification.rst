@@ -1387,8 +1387,9 @@ simulator.
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The rules for wakeup, cancel, replay and credits are model-checked in Murphi
-before their RTL is written, at the smallest size at which requests collide.
+The rules for wakeup, cancel, replay and credits are model-checked in
+Murphi at the smallest size at which requests collide. The models were
+written alongside the RTL, not before it.
 ``make model`` runs both models outside CI. Each must finish within five
 minutes, or it is cut down and this section says what the cut leaves out.
 
@@ -1402,8 +1403,17 @@ minutes, or it is cut down and this section says what the cut leaves out.
   issues without a matching bit, that no entry is stranded, and that stored
   age-1 and broadcast age-2 bits never occur.
 
-Each counterexample becomes a testbench case. Neither model has been run
-yet.
+Each counterexample becomes a testbench case. Both models pass on the
+interface as it stands (message model 9.1 million states in 147 s, pipeline
+model 1.2 million states in 125 s). The message model failed on the first
+text: a load granted in the cycle of a flush broadcasts in the next, and a
+slot of the flush's group that rename gave the removed load's register
+took that stale wakeup. That gave the flush-group rule, which ``test=flush``
+repeats. The models also fixed two rules for the neighbours: a missed load
+comes on ``wake_`` no earlier than four cycles after its ``issue_``, and the
+store queue sends no event for a store that a flush removed. The model
+notes (Protocol models, in the model folder) list their sizes, what they
+leave out and every decision they took.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~

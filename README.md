@@ -13,21 +13,24 @@ the 552-bit L2 fill bus.
 
 ![Placed top level](runs/duckweed_rs_place.png)
 
-**Status: not signed off.** The design is at the trial-netlist stage: RTL,
-testbench, constraints and both levels placed. Clock trees, routing, GDS and
-the sign-off runs are the next step. Open items are listed in
-`signoff/pending`.
+**Status: not signed off.** RTL, testbench, protocol models, constraints
+and both levels placed; the tile is also routed to GDS, and sign-off's
+timing, clock, electrical and routing checks pass on it. The top's clock
+tree and routing, the power and IR runs, DRC, LVS and the whole sign-off of
+both levels come next. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs in `runs/` (table `runs/runs.csv`); the
 commit of each is given there. Placement figures are at SS (0.63 V, 100 C)
 with scan flops, clock gates, 5% derates, 32 ps setup uncertainty and ideal
-clocks; nothing is routed yet.
+clocks; the routed figures of the tile are sign-off's, from extracted
+parasitics.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, tile | 937.5 MHz (1066.67 ps) | WNS +12.4 ps after placement repair | 04 |
+| core clock, tile, placed | 937.5 MHz (1066.67 ps) | WNS +12.4 ps after placement repair | 04 |
+| core clock, tile, routed, sign-off | setup and hold at SS, TT and FF | setup +1.5 ps (SS), hold +6.0 ps (FF); skew 13.5 ps | 06 |
 | core clock, top | 937.5 MHz | WNS -30.9 ps, TNS -125 ps after placement repair | 04 |
 | issue rate, dependence-free stream | at least 1.0 per pipe per cycle | 1.000 | 03 |
 | dispatch to earliest issue | at most 6 cycles | 3 | 03 |
@@ -39,11 +42,11 @@ clocks; nothing is routed yet.
 | die | near-square, aspect at most 1.2 | 262.224 x 310.500 um, aspect 1.184 | 04 |
 | channels | at most 12 um | 10.8 um | 04 |
 | top global route | no overflow | 4,406 (2.0% of the die over capacity) | 04 |
-| setup and hold at every corner, extracted | no violation | not run | |
+| setup and hold of the top, extracted | no violation | not run | |
 | static IR drop | 0.3% tile, 2.1% top at full load | not run | |
 | idle and partial-load power | at most 15% and 40% of full load | not run | |
 | SLVT share | at most 35% of cells | 5.7% of the synthesized tile; not counted on a final netlist | 02 |
-| DRC, LVS, sign-off verdict | SIGNOFF PASS at both levels | not run | |
+| DRC, LVS, sign-off verdict | SIGNOFF PASS at both levels | not run; the routed tile has no router violation | 06 |
 
 ## Layout of the repository
 
