@@ -37,7 +37,7 @@ parasitics.
 | wakeup loop | exactly 2 cycles | 2 | 03 |
 | testbench, coverage, mutants | all runs pass, 90% lines and branches, bars of the limits | 12 of 12 runs; coverage passes; 28 of 30 and 18 of 20 mutants | 03 |
 | cells per tile | about 23,000 (ceiling 46,000) | 22,404 synthesized at DEPTH 16 | 04 |
-| cells of the top | about 16,000 (ceiling 32,000) | 23,120 synthesized | 02 |
+| cells of the top | about 16,000 (ceiling 32,000) | 23,153 synthesized (3,798 registers) | 05 |
 | tile shape | 1:2.2 to 1:2.5 at 52% | 54.864 x 122.040 um, 1:2.224, 52% | 04 |
 | die | near-square, aspect at most 1.2 | 262.224 x 310.500 um, aspect 1.184 | 04 |
 | channels | at most 12 um | 10.8 um | 04 |
