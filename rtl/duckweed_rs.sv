@@ -113,7 +113,6 @@ module duckweed_rs
   logic                                  flush_valid;
   logic                                  tile_flush;
   logic [AGE_W-1:0]                      flush_age;
-  logic [AGE_W-1:0]                      table_flush_age;
   logic [SLOTS-1:0]                      barrier;         // after the table lookup
   logic [SLOTS-1:0][SOURCE_W-1:0]        slot_sources;
   logic [SLOTS-1:0][PAYLOAD_W-1:0]       slot_payload;
@@ -239,27 +238,26 @@ module duckweed_rs
     .flush_present   (flush_present),
     .flush_valid     (flush_valid),
     .tile_flush      (tile_flush),
-    .flush_age       (flush_age),
-    .table_flush_age (table_flush_age)
+    .flush_age       (flush_age)
   );
 
   // STORE-STATUS TABLE
   rs_store_table u_store_table (
-    .core_clk      (core_clk),
-    .rst_n         (top_rst_n),
-    .scan_en       (scan_en),
-    .slot_valid    (slot_valid),
-    .slot_present  (slot_present),
-    .slot_load     (slot_load),
-    .slot_store    (slot_store),
-    .slot_barrier  (slot_barrier),
-    .slot_sptr     (slot_sptr),
-    .slot_age      (slot_age),
-    .flush_present (flush_present),
-    .flush_age     (table_flush_age),
-    .stq_valid     (stq_valid_q),
-    .stq_ptr       (stq_ptr_q),
-    .barrier       (barrier)
+    .core_clk       (core_clk),
+    .rst_n          (top_rst_n),
+    .scan_en        (scan_en),
+    .slot_valid     (slot_valid),
+    .slot_present   (slot_present),
+    .slot_load      (slot_load),
+    .slot_store     (slot_store),
+    .slot_barrier   (slot_barrier),
+    .slot_sptr      (slot_sptr),
+    .slot_age       (slot_age),
+    .flush_present  (flush_present),
+    .port_flush_age (disp_flush_age),
+    .stq_valid      (stq_valid_q),
+    .stq_ptr        (stq_ptr_q),
+    .barrier        (barrier)
   );
 
   // STEERING CROSSBAR

@@ -46,8 +46,7 @@ module rs_dispatch
   output logic                             flush_present, // as captured
   output logic                             flush_valid,
   output logic                             tile_flush,    // for the tiles alone, so that the table's fan-out stays off it
-  output logic [AGE_W-1:0]                 flush_age,
-  output logic [AGE_W-1:0]                 table_flush_age  // copy for the 64 comparators of the store table
+  output logic [AGE_W-1:0]                 flush_age
 );
 
   localparam int FIELDS_W = QUEUE_W + 3 + 3 * TAG_W + 3 + SPTR_W;
@@ -80,7 +79,6 @@ module rs_dispatch
 
   always_ff @(posedge flush_clk) begin
     flush_age <= disp_flush_age;
-    table_flush_age <= disp_flush_age;
   end
 
   // SLOT PAYLOAD

@@ -15,7 +15,7 @@ module rs_store_table
   input  logic [SLOTS-1:0][SPTR_W-1:0]        slot_sptr,
   input  logic [SLOTS-1:0][AGE_W-1:0]         slot_age,
   input  logic                                flush_present, // before the reset stages qualify it
-  input  logic [AGE_W-1:0]                    flush_age,
+  input  logic [AGE_W-1:0]                    port_flush_age, // disp_flush_age, a cycle ahead of flush_present
 
   // REGISTERED STORE EVENTS
   input  logic [STQ_EVENTS-1:0]               stq_valid,
@@ -38,6 +38,9 @@ module rs_store_table
   logic                            pick;
   logic [ENTRIES-1:0]              resolved;  // an stq_ event names the entry's store
   logic [ENTRIES-1:0]              flushed;   // the entry's store is as young as the flush or younger
+  logic [ENTRIES-1:0][AGE_W-1:0]   next_age;
+  logic [ENTRIES-1:0]              next_hit;
+  logic [ENTRIES-1:0]              flush_hit;
   logic [AGE_W-1:0]                distance;
   logic [ENTRIES-1:0]              live;
   logic [2*ENTRIES-1:0]            lookup;    // indexed by the whole pointer
@@ -87,6 +90,23 @@ module rs_store_table
     assign age[e] = age_q;
   end
 
+  // FLUSH COMPARE
+  // Each entry's age is compared with the flush age at the port, a cycle
+  // before the flush acts, so that the compare stays off the barrier path.
+  // The age is the one the entry holds in the next cycle, after this
+  // cycle's writes.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      next_age[e] = write[e] ? write_age[e] : age[e];
+      distance = next_age[e] - port_flush_age;
+      next_hit[e] = ~distance[AGE_W-1];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    flush_hit <= next_hit;
+  end
+
   // EVENT AND FLUSH CLEARS
   // The flush is used as captured. The only cycle in which the reset stages
   // hold it back while the table is out of reset is the last one before
@@ -97,8 +117,7 @@ module rs_store_table
       for (int k = 0; k < STQ_EVENTS; k++) begin
         resolved[e] = resolved[e] | (stq_valid[k] & (stq_ptr[k] == {wrap[e], INDEX_W'(e)}));
       end
-      distance = age[e] - flush_age;
-      flushed[e] = flush_present & ~distance[AGE_W-1];
+      flushed[e] = flush_present & flush_hit[e];
     end
   end
 
