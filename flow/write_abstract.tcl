@@ -1,30 +1,38 @@
 # BLOCK VIEWS
 # One corner a session: with several corners loaded, every view would take
 # the slow corner's clock-to-output. The SDC comes without set_driving_cell,
-# which would otherwise count a port driver into every arc of the model.
+# which would otherwise count a port driver into every arc of the model, and
+# without derates and uncertainty, which the top applies itself.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEW_CORNER)
 foreach flavour {RVT LVT SLVT} {
   foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*] {
+    # the platform's lists leave out a later copy of the fast SIMPLE library
+    if {[string match *_250407.lib* $file]} continue
     read_liberty $file
   }
 }
 read_db $::env(LEVEL_DB)
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(LEVEL_SPEF)
 
 set name [[ord::get_db_block] getName]
 set_clock_latency -source 0 [all_clocks]
+report_clock_latency -include_internal_latency
 write_timing_model -library_name ${name}_[string tolower $corner] $::env(VIEW_DIR)/${name}_[string tolower $corner].lib
 if {$corner eq "SS"} {
+  # The routed tile uses every layer up to M5, so its shapes are grown and
+  # merged. Within 1 um of the edge they stay as drawn, so that the top's
+  # router can reach the pins on the spine edge between them.
   set lef $::env(VIEW_DIR)/$name.lef
-  write_abstract_lef -bloat_occupied_layers $lef
+  write_abstract_lef -edge_detail 1.0 $lef
 
   # M6 OBSTRUCTIONS
   # The tile routes its signals up to M5, and M6 holds only the supply
-  # straps. The whole-layer M6 blockage is replaced by the straps
-  # themselves, so that the top can route across the tile on M6 between them.
+  # straps. The grown M6 shapes are replaced by the straps themselves, so
+  # that the top can route across the tile on M6 between them.
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set rects {}
@@ -43,7 +51,7 @@ if {$corner eq "SS"} {
   set text [read $file]
   close $file
   set obstruction [string first "\n  OBS\n" $text]
-  set whole {    LAYER M6 ;\n     RECT  [-0-9. ]+ ;\n}
+  set whole {    LAYER M6 ;\n(     RECT  [-0-9. ]+ ;\n)+}
   if {$obstruction < 0 || ![llength $rects] ||
       ![regsub -start $obstruction $whole $text "    LAYER M6 ;\n[join $rects \n]\n" text]} {
     error "no M6 obstruction or no M6 strap in $lef"
