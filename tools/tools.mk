@@ -29,6 +29,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD_DIR))/$(1) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) OR_SEED=$(SEED) SKIP_REPORT_METRICS=1 \
   DONT_USE_CELLS='$(ORFS_DONT_USE)' TILE_VIEWS=$(abspath $(TILE_VIEWS)) \
+  TILE_GDS=$(abspath $(BUILD_DIR))/rs_tile/final/rs_tile.gds \
   -o $(abspath $(call results,$(1)))/1_2_yosys.v -o $(abspath $(call results,$(1)))/1_2_yosys.sdc
 
 # SYNTHESIS
@@ -62,7 +63,16 @@ $(eval $(call flow_input,duckweed_rs))
 # each stage removes its own results and those after it before it runs.
 define layout
 $(1)_RESULTS := $(call results,$(1))
-$(1)_HOOKS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(wildcard flow/*.tcl) constraints/$(1).func.sdc $(if $(filter duckweed_rs,$(1)),$(TILE_VIEW_FILES))
+$(1)_HOOK_FILES := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl flow/scan_stitch.tcl \
+  constraints/$(1).func.sdc $(if $(filter duckweed_rs,$(1)),$(TILE_VIEW_FILES))
+$(1)_HOOKS := $(BUILD_DIR)/$(1)/hooks.md5
+
+# A stage is redone when the content of a setting, hook or view changes: the
+# stamp keeps its date while the checksums stay the same.
+$$($(1)_HOOKS): $$($(1)_HOOK_FILES)
+	mkdir -p $$(@D)
+	md5sum $$^ > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_HOOKS)
 	rm -f $$($(1)_RESULTS)/1_synth.* $$($(1)_RESULTS)/2_* $$($(1)_RESULTS)/3_*
@@ -91,15 +101,19 @@ top-global-place: $(duckweed_rs_RESULTS)/3_3_place_gp.odb
 top-place: $(duckweed_rs_RESULTS)/3_6_place_repair_timing.odb
 
 # TILE VIEWS
-# LEF and Liberty of the placed tile, one laypnr session a corner, for the
-# top to place and time its eight instances.
-$(TILE_VIEWS)/rs_tile_ss.lib: $(rs_tile_RESULTS)/3_6_place_repair_timing.odb flow/write_abstract.tcl constraints/rs_tile.func.sdc
+# LEF and Liberty of the routed tile with its extracted parasitics, one
+# laypnr session a corner, for the top to place and time its eight instances.
+TILE_FINAL := $(rs_tile_RESULTS)/6_final.odb
+$(TILE_VIEWS)/rs_tile_ss.lib: $(BUILD_DIR)/rs_tile/final/rs_tile.gds flow/write_abstract.tcl constraints/rs_tile.func.sdc
 	mkdir -p $(@D)
-	sed '/^set_driving_cell/d' constraints/rs_tile.func.sdc > $(@D)/views.sdc
+	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' -e '/^set_clock_uncertainty/d' \
+	  constraints/rs_tile.func.sdc > $(@D)/views.sdc
 	for corner in SS TT FF; do \
-	  SCAN_ENABLE_FREE=1 VIEW_CORNER=$$corner VIEW_SDC=$(@D)/views.sdc VIEW_DIR=$(@D) LEVEL_DB=$< \
+	  SCAN_ENABLE_FREE=1 VIEW_CORNER=$$corner VIEW_SDC=$(@D)/views.sdc VIEW_DIR=$(@D) \
+	    LEVEL_DB=$(TILE_FINAL) LEVEL_SPEF=$(rs_tile_RESULTS)/6_final.spef \
 	    $(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_abstract.tcl > $(@D)/$$corner.log 2>&1 || exit 1; \
 	done
+	grep -h -A3 'Latency' $(@D)/SS.log | head -8
 $(filter-out %_ss.lib,$(TILE_VIEW_FILES)): $(TILE_VIEWS)/rs_tile_ss.lib
 .PHONY: tile-views
 tile-views: $(TILE_VIEW_FILES)
@@ -188,7 +202,7 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$($(1)
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb
 	rm -f $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
 	$$(call orfs,$(1)) do-route
-$(BUILD_DIR)/$(1)/final/$(1).gds: $$($(1)_RESULTS)/5_route.odb
+$(BUILD_DIR)/$(1)/final/$(1).gds: $$($(1)_RESULTS)/5_route.odb $(if $(filter duckweed_rs,$(1)),$(BUILD_DIR)/rs_tile/final/rs_tile.gds)
 	rm -f $$($(1)_RESULTS)/6_*
 	$$(call orfs,$(1)) do-finish do-gds
 	mkdir -p $$(@D)
@@ -197,8 +211,12 @@ $(BUILD_DIR)/$(1)/final/$(1).gds: $$($(1)_RESULTS)/5_route.odb
 	cp $$($(1)_RESULTS)/6_final.gds $$@
 endef
 $(eval $(call routing,rs_tile))
+$(eval $(call routing,duckweed_rs))
 
-.PHONY: tile-cts tile-route tile-gds
+.PHONY: tile-cts tile-route tile-gds top-cts top-route top-gds
 tile-cts: $(rs_tile_RESULTS)/4_cts.odb
 tile-route: $(rs_tile_RESULTS)/5_route.odb
 tile-gds: $(BUILD_DIR)/rs_tile/final/rs_tile.gds
+top-cts: $(duckweed_rs_RESULTS)/4_cts.odb
+top-route: $(duckweed_rs_RESULTS)/5_route.odb
+top-gds: $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.gds
