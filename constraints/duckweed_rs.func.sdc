@@ -12,9 +12,14 @@ set_timing_derate -late 1.05
 # Scan is off in this mode. The layout flow sets SCAN_ENABLE_FREE to leave
 # both controls free, so that shift paths and clock-gate test enables get
 # their own timing and hold repair.
+# Left free, they would also reach every scan flop's enable within the
+# functional period. Those paths are timed in shift mode, so the flow leaves
+# out their functional setup.
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # DRIVERS AND LOADS

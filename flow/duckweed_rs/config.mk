@@ -16,11 +16,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/rs_tile_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/rs_tile_ff.lib
 
 # FLOORPLAN
-export TILE_CHANNEL = 10.8
+export TILE_CHANNEL = 11.664
 export TOP_MARGIN_X = 5.184
 export TOP_MARGIN_Y = 5.4
 export SPINE_LOGIC_HEIGHT = 9.72
-export SPINE_TRACK_USE = 0.6
+export SPINE_TRACK_USE = 0.55
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/duckweed_rs/outline.tcl
@@ -34,8 +34,30 @@ export BUMP_PITCH = 50
 export BUMP_PAD = 16
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_DIR)/duckweed_rs/fastroute.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export SCAN_CHAINS = core_clk scan_in[16] scan_out[16] core_clk scan_in[17] scan_out[17] core_clk scan_in[18] scan_out[18] fabric_clk scan_in[19] scan_out[19]
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+# The tree is balanced against the clock latency in the tile's timing views.
+export PRE_CTS_TCL = $(FLOW_DIR)/duckweed_rs/pre_cts.tcl
+export CTS_ARGS = -repair_clock_nets -max_skew 25 -max_slew 60 \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/duckweed_rs/post_cts.tcl
+export TREE_SDC_FILE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+# The global route leaves about a hundred gcell edges over their adjusted
+# capacity, all of them with free tracks, most at the tiles' pin edges where
+# each pin has its own track from the spine. The detailed router takes them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/duckweed_rs/final_report.tcl
+export ADDITIONAL_GDS = $(TILE_GDS)
