@@ -219,6 +219,7 @@ module duckweed_rs
     .disp_flush      (disp_flush),
     .disp_flush_age  (disp_flush_age),
     .slot_present    (slot_present),
+    .slot_any        (slot_any),
     .slot_valid      (slot_valid),
     .slot_queue      (slot_queue),
     .steer_present   (steer_present),
@@ -340,8 +341,9 @@ module duckweed_rs
   // WAKEUP, CANCEL AND STORE EVENTS
   // Slots count as captured here, so that take stays off the gate enables
   // and the wake_ lanes. A slot that the reset stages hold back only opens
-  // them for a cycle.
-  assign slot_any = |slot_present;
+  // them for a cycle. slot_any is its own register, so that the lanes at
+  // the east end are not enabled through the dispatch register at the
+  // centre of the spine.
   assign block_active = (|tile_busy) | slot_any;
 
   rs_wake_ports u_wake_ports (

@@ -27,6 +27,7 @@ module rs_dispatch
 
   // REGISTERED SLOTS
   output logic [SLOTS-1:0]                 slot_present,  // as captured, for paths that take qualifies later
+  output logic                             slot_any,      // some slot_present bit is set
   output logic [SLOTS-1:0]                 slot_valid,
   output logic [SLOTS-1:0][QUEUE_W-1:0]    slot_queue,
   output logic [SLOTS-1:0]                 steer_present, // copies that steer the source fields and valids
@@ -61,6 +62,7 @@ module rs_dispatch
   // VALID AND FLUSH
   always_ff @(posedge core_clk) begin
     slot_present <= disp_valid;
+    slot_any <= |disp_valid;
     steer_present <= disp_valid;
     flush_present <= disp_flush;
     tile_flush_q <= disp_flush;
