@@ -1,0 +1,134 @@
+# OWN CHECKS
+# Figures that sign-off does not measure: power ratios and static drop at the
+# three workloads, the SLVT share, and utilization and clock trees of both
+# levels. The sign-off configurations name the layouts under build/, so
+# LAYOUT_DIR stays there when BUILD_DIR moves the results elsewhere.
+BUILD_DIR ?= build
+LAYOUT_DIR ?= build
+SIGNOFF ?= signoff
+PYTHON ?= python3
+LAYPNR ?= laypnr
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_JOBS ?= 4
+CHECK_THREADS ?= 4
+CHECK_DIR = $(BUILD_DIR)/checks
+WORKLOADS := workload idle partial
+
+TILE_DEF := $(LAYOUT_DIR)/rs_tile/final/rs_tile.def
+TOP_DEF := $(LAYOUT_DIR)/duckweed_rs/final/duckweed_rs.def
+TILE_NETLIST := $(LAYOUT_DIR)/rs_tile/final/rs_tile.v
+TOP_NETLIST := $(LAYOUT_DIR)/duckweed_rs/final/duckweed_rs.v
+routed_db = $(LAYOUT_DIR)/$(1)/results/asap7/$(1)/base/6_final.odb
+
+# POWER AND DROP RUNS
+# One sign-off run of power and ir for each workload. Exit 1 is a failed
+# check, whose figures still stand; only a run without a report stops here.
+signoff_power = $(SIGNOFF) run $(1) --only power,ir -j $(CHECK_JOBS) -D workload=$(2) --out $(3) > $(3).log 2>&1; \
+  status=$$?; tail -4 $(3).log; \
+  if [ $$status -gt 1 ]; then rm -f $(3)/report.json; exit 1; fi; test -f $(3)/report.json
+
+TILE_POWER_RUNS := $(foreach run,$(WORKLOADS),$(CHECK_DIR)/power/rs_tile-$(run)/report.json)
+$(TILE_POWER_RUNS): $(CHECK_DIR)/power/rs_tile-%/report.json: $(TILE_DEF) signoff/rs_tile.toml
+	mkdir -p $(CHECK_DIR)/power
+	$(call signoff_power,signoff/rs_tile.toml,$*,$(@D))
+
+# Each top run counts every tile at the tile's power for the same workload.
+# macro_mw takes one figure for all eight, so the partial run's drop is
+# taken with every tile loaded, which bounds it from above.
+TOP_POWER_CONFIGS := $(foreach run,$(WORKLOADS),$(CHECK_DIR)/power/duckweed_rs-$(run).toml)
+$(TOP_POWER_CONFIGS): $(CHECK_DIR)/power/duckweed_rs-%.toml: $(CHECK_DIR)/power/rs_tile-%/report.json
+	tile_mw=$$($(PYTHON) scripts/power_ratios.py --figure power_mw $<) && \
+	printf 'include = "signoff/duckweed_rs.toml"\nname = "duckweed_rs"\n\n[power]\nmacro_mw.rs_tile = %s\n' "$$tile_mw" > $@
+
+TOP_POWER_RUNS := $(foreach run,$(WORKLOADS),$(CHECK_DIR)/power/duckweed_rs-$(run)/report.json)
+$(TOP_POWER_RUNS): $(CHECK_DIR)/power/duckweed_rs-%/report.json: $(CHECK_DIR)/power/duckweed_rs-%.toml $(TOP_DEF) signoff/duckweed_rs.toml
+	$(call signoff_power,$<,$*,$(@D))
+
+.PHONY: tile-power-runs top-power-runs tile-power power-ratios
+tile-power-runs: $(TILE_POWER_RUNS)
+top-power-runs: $(TOP_POWER_RUNS)
+
+tile-power: $(TILE_POWER_RUNS) scripts/power_ratios.py
+	$(PYTHON) scripts/power_ratios.py --tile-runs $(CHECK_DIR)/power/rs_tile
+
+power-ratios: $(TILE_POWER_RUNS) $(TOP_POWER_RUNS) scripts/power_ratios.py
+	$(PYTHON) scripts/power_ratios.py --tile-runs $(CHECK_DIR)/power/rs_tile --top-runs $(CHECK_DIR)/power/duckweed_rs
+
+# SLVT SHARE
+.PHONY: tile-slvt-share slvt-share
+tile-slvt-share: scripts/slvt_share.py
+	$(PYTHON) scripts/slvt_share.py $(TILE_NETLIST) --top rs_tile
+
+slvt-share: scripts/slvt_share.py
+	$(PYTHON) scripts/slvt_share.py $(TOP_NETLIST) --top duckweed_rs --block rs_tile=$(TILE_NETLIST)
+
+# CLOCK TREES AND UTILIZATION
+# One session a corner, each with its own Liberty, on the routed database.
+# The top reads the tile's view of the same corner.
+CLOCK_CORNERS := SS FF
+define clock_tree
+$(CHECK_DIR)/clock_tree/$(1)_$(2).txt: $(call routed_db,$(1)) constraints/$(1).func.sdc flow/report_clock_tree.tcl $(3)
+	mkdir -p $$(@D)
+	CLOCK_CORNER=$(2) LEVEL_DB=$(call routed_db,$(1)) LEVEL_SDC=constraints/$(1).func.sdc REPORT=$$@.part \
+	  $(if $(3),LEVEL_LIBS=$(3)) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) flow/report_clock_tree.tcl > $$(@:.txt=.log) 2>&1 \
+	  || (tail -5 $$(@:.txt=.log); false)
+	mv $$@.part $$@
+endef
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_tree,rs_tile,$(corner))))
+$(eval $(call clock_tree,duckweed_rs,SS,$(LAYOUT_DIR)/rs_tile/views/rs_tile_ss.lib))
+$(eval $(call clock_tree,duckweed_rs,FF,$(LAYOUT_DIR)/rs_tile/views/rs_tile_ff.lib))
+
+.PHONY: tile-clock-tree top-clock-tree
+tile-clock-tree: $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_tree/rs_tile_$(corner).txt)
+	cat $^
+top-clock-tree: $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_tree/duckweed_rs_$(corner).txt)
+	cat $^
+
+# FAULTS
+# Each check is shown to fail on a damaged copy of its input.
+FAULT_DIR = $(CHECK_DIR)/faults
+.PHONY: tile-check-faults check-faults slvt-share-fault clock-tree-fault tile-power-fault power-ratios-fault
+tile-check-faults: slvt-share-fault clock-tree-fault tile-power-fault
+check-faults: tile-check-faults power-ratios-fault
+
+slvt-share-fault: scripts/slvt_share.py tests/faults/slvt_from_rvt.sh
+	mkdir -p $(FAULT_DIR)
+	cp $(TILE_NETLIST) $(FAULT_DIR)/rs_tile_slvt.v
+	tests/faults/slvt_from_rvt.sh $(FAULT_DIR)/rs_tile_slvt.v
+	! $(PYTHON) scripts/slvt_share.py $(FAULT_DIR)/rs_tile_slvt.v --top rs_tile > $(FAULT_DIR)/slvt_share.log 2>&1
+	grep '^FAIL SLVT share .* is above 35%' $(FAULT_DIR)/slvt_share.log
+	head -c 200000 $(TILE_NETLIST) > $(FAULT_DIR)/rs_tile_cut.v
+	! $(PYTHON) scripts/slvt_share.py $(FAULT_DIR)/rs_tile_cut.v --top rs_tile > $(FAULT_DIR)/slvt_cut.log 2>&1
+	grep '^FAIL unreadable netlist' $(FAULT_DIR)/slvt_cut.log
+
+clock-tree-fault: flow/report_clock_tree.tcl tests/faults/clock_tree_cut_db.sh
+	mkdir -p $(FAULT_DIR)
+	cp $(call routed_db,rs_tile) $(FAULT_DIR)/rs_tile_cut.odb
+	tests/faults/clock_tree_cut_db.sh $(FAULT_DIR)/rs_tile_cut.odb
+	! CLOCK_CORNER=SS LEVEL_DB=$(FAULT_DIR)/rs_tile_cut.odb LEVEL_SDC=constraints/rs_tile.func.sdc \
+	  REPORT=$(FAULT_DIR)/clock_tree.txt FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) flow/report_clock_tree.tcl > $(FAULT_DIR)/clock_tree.log 2>&1
+	grep '^Error: report_clock_tree.tcl' $(FAULT_DIR)/clock_tree.log
+	rm $(FAULT_DIR)/rs_tile_cut.odb
+
+tile-power-fault: $(TILE_POWER_RUNS) scripts/power_ratios.py tests/faults/power_idle_figure_lost.sh
+	for run in $(WORKLOADS); do mkdir -p $(FAULT_DIR)/lost/rs_tile-$$run; \
+	  cp $(CHECK_DIR)/power/rs_tile-$$run/report.json $(FAULT_DIR)/lost/rs_tile-$$run/; done
+	tests/faults/power_idle_figure_lost.sh $(FAULT_DIR)/lost/rs_tile-idle/report.json
+	! $(PYTHON) scripts/power_ratios.py --tile-runs $(FAULT_DIR)/lost/rs_tile > $(FAULT_DIR)/power_lost.log 2>&1
+	grep '^FAIL rs_tile idle: no figure power_mw' $(FAULT_DIR)/power_lost.log
+
+power-ratios-fault: $(TILE_POWER_RUNS) $(TOP_POWER_RUNS) scripts/power_ratios.py tests/faults/power_idle_tiles_busy.sh
+	for level in rs_tile duckweed_rs; do for run in $(WORKLOADS); do mkdir -p $(FAULT_DIR)/busy/$$level-$$run; \
+	  cp $(CHECK_DIR)/power/$$level-$$run/report.json $(FAULT_DIR)/busy/$$level-$$run/; done; done
+	tests/faults/power_idle_tiles_busy.sh $(FAULT_DIR)/busy/rs_tile-idle/report.json \
+	  $(FAULT_DIR)/busy/rs_tile-workload/report.json $(FAULT_DIR)/busy/duckweed_rs-idle/report.json
+	! $(PYTHON) scripts/power_ratios.py --tile-runs $(FAULT_DIR)/busy/rs_tile --top-runs $(FAULT_DIR)/busy/duckweed_rs \
+	  > $(FAULT_DIR)/power_busy.log 2>&1
+	grep '^FAIL idle/full load' $(FAULT_DIR)/power_busy.log
+
+# ALL OWN CHECKS
+.PHONY: tile-checks checks
+tile-checks: tile-power tile-slvt-share tile-clock-tree tile-check-faults
+checks: power-ratios slvt-share tile-clock-tree top-clock-tree check-faults
