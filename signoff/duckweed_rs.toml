@@ -1,5 +1,8 @@
-include = "signoff/duckweed_rs.limits.toml"
+include = ["signoff/duckweed_rs.limits.toml", "signoff/duckweed_rs.bumps.toml"]
 design = "designs/duckweed_rs.json"
+
+[vars]
+workload = "workload"           # -D workload=idle or partial for the power ratios
 
 [files]
 synth = "build/duckweed_rs/synth/duckweed_rs.v"
@@ -25,3 +28,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# POWER
+# Measured over the bench's steady window, which leaves out reset and the
+# drain at the end of each run.
+[power]
+workload = "test=$workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -1,6 +1,9 @@
 include = "signoff/rs_tile.limits.toml"
 design = "designs/rs_tile.json"
 
+[vars]
+workload = "workload"           # -D workload=idle or partial for the power ratios
+
 [files]
 synth = "build/rs_tile/synth/rs_tile.v"
 def = "build/rs_tile/final/rs_tile.def"
@@ -118,8 +121,27 @@ output_ns = [0.0, 3.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# PORTS THAT CARRY NO LOGIC AT DEPTH 16
+[[allow]]
+what = "constant_output"
+names = ["free_count[5]"]
+reason = "free_count is 6 bits wide for depths up to 32; at DEPTH 16 at most 16 entries leave in a cycle, so bit 5 is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's scan port list holds test_mode for the top's scan interface; the tile has no logic that test_mode selects, since its gates take scan_en"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# POWER
+# Measured over the bench's steady window, which leaves out reset and the
+# drain at the end of each run.
+[power]
+workload = "test=$workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -1,0 +1,18 @@
+name,figure,value
+rs_tile,bench_dispatch_to_issue_cycles,3
+rs_tile,bench_issue_rate,1
+rs_tile,bench_wakeup_loop_cycles,2
+rs_tile,bench_window_end_ns,1665.1
+rs_tile,bench_window_start_ns,66.1
+rs_tile,cell_area_um2,3713.66
+rs_tile,core_area_um2,6318.16
+rs_tile,die_area_um2,6695.6
+rs_tile,excepted_endpoints,0
+rs_tile,exceptions,4
+rs_tile,hold_slack_ns,0.006704
+rs_tile,period_ns,1.06666
+rs_tile,power_mw,6.5462
+rs_tile,setup_slack_ns,0.004926
+rs_tile,synth_cells,22404
+rs_tile,timed_endpoints,12370
+rs_tile,wire_length_um,237178
