@@ -64,7 +64,7 @@ $(eval $(call flow_input,duckweed_rs))
 define layout
 $(1)_RESULTS := $(call results,$(1))
 $(1)_HOOK_FILES := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl flow/scan_stitch.tcl \
-  constraints/$(1).func.sdc $(if $(filter duckweed_rs,$(1)),$(TILE_VIEW_FILES))
+  constraints/$(1).func.sdc $(if $(filter duckweed_rs,$(1)),$(TILE_VIEW_FILES) tools/top_repair.tcl)
 $(1)_HOOKS := $(BUILD_DIR)/$(1)/hooks.md5
 
 # A stage is redone when the content of a setting, hook or view changes: the
@@ -220,3 +220,36 @@ tile-gds: $(BUILD_DIR)/rs_tile/final/rs_tile.gds
 top-cts: $(duckweed_rs_RESULTS)/4_cts.odb
 top-route: $(duckweed_rs_RESULTS)/5_route.odb
 top-gds: $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.gds
+
+# ECO ON THE ROUTED DATABASE
+# Timing repair with the routed parasitics, an incremental route of what it
+# touched and new fill. The result takes the place of the filled database,
+# and the flow's final report and GDS merge run again from it.
+ECO_FILL := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+define eco
+$(BUILD_DIR)/$(1)/eco/routed.odb: $$($(1)_RESULTS)/5_route.odb | $(BUILD_DIR)/$(1)/final/$(1).gds
+	mkdir -p $$(@D)
+	cp $$($(1)_RESULTS)/6_final.spef $$(@D)/routed.spef
+	cp $$($(1)_RESULTS)/6_final.odb $$@
+$(BUILD_DIR)/$(1)/eco/7_eco.odb: $(BUILD_DIR)/$(1)/eco/routed.odb flow/eco.tcl constraints/$(1).func.sdc
+	SCAN_ENABLE_FREE=1 FLOW_HOME=$(FLOW_HOME) ECO_DIR=$$(@D) LEVEL_DB=$$< LEVEL_SDC=constraints/$(1).func.sdc \
+	  ECO_SPEF_SS=$$(@D)/routed.spef ECO_SPEF_FF=$$(@D)/routed.spef \
+	  ECO_BLOCK_LIBS_SS='$(2)' ECO_BLOCK_LIBS_FF='$(3)' ECO_TOP_LAYER=$(4) \
+	  ECO_DONT_USE='$(ORFS_DONT_USE)' ECO_FILL_CELLS='$(ECO_FILL)' \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eco.tcl > $$(@D).log 2>&1 || (tail -20 $$(@D).log; false)
+	grep -A3 -E '^(before|after) the ECO' $$(@D).log
+$(BUILD_DIR)/$(1)/eco/final.stamp: $(BUILD_DIR)/$(1)/eco/7_eco.odb
+	cp $$< $$($(1)_RESULTS)/6_1_fill.odb
+	rm -f $$($(1)_RESULTS)/6_final.* $$($(1)_RESULTS)/6_1_merged.gds
+	$$(call orfs,$(1)) do-6_final.sdc do-6_report do-gds
+	cp $$($(1)_RESULTS)/6_final.def $(BUILD_DIR)/$(1)/final/$(1).def
+	cp $$($(1)_RESULTS)/6_final.v $(BUILD_DIR)/$(1)/final/$(1).v
+	cp $$($(1)_RESULTS)/6_final.gds $(BUILD_DIR)/$(1)/final/$(1).gds
+	touch $$@
+endef
+$(eval $(call eco,rs_tile,,,M5))
+$(eval $(call eco,duckweed_rs,$(abspath $(TILE_VIEWS))/rs_tile_ss.lib,$(abspath $(TILE_VIEWS))/rs_tile_ff.lib,M7))
+
+.PHONY: tile-eco top-eco
+tile-eco: $(BUILD_DIR)/rs_tile/eco/final.stamp
+top-eco: $(BUILD_DIR)/duckweed_rs/eco/final.stamp
