@@ -37,14 +37,20 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_DIR)/duckweed_rs/fastroute.tcl
 
 # PLACEMENT
+# Repair settings of the layout tool, kept with the tool's own files, are
+# stored in the database before the first placement.
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/tools/top_repair.tcl
 export SCAN_CHAINS = core_clk scan_in[16] scan_out[16] core_clk scan_in[17] scan_out[17] core_clk scan_in[18] scan_out[18] fabric_clk scan_in[19] scan_out[19]
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
 # The tree is balanced against the clock latency in the tile's timing views.
+# The skew bar is tight because the grant broadcasts run from every tile's
+# register to every other tile's in one cycle, and each tile's clock pin
+# ends that path on one side or the other.
 export PRE_CTS_TCL = $(FLOW_DIR)/duckweed_rs/pre_cts.tcl
-export CTS_ARGS = -repair_clock_nets -max_skew 25 -max_slew 60 \
+export CTS_ARGS = -repair_clock_nets -max_skew 10 -max_slew 60 \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/duckweed_rs/post_cts.tcl

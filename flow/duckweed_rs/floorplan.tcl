@@ -83,7 +83,9 @@ proc span {from to} {
 set middle_left [lindex $columns 1]
 set middle_right [expr {[lindex $columns 2] + $tile_width}]
 set clock_x [expr {1.728 * round(($middle_left + $middle_right) / 2 / 1.728) + 0.016}]
-place_pin -pin_name core_clk -layer M7 -location [list $clock_x $die_height] -pin_size {0.064 0.864}
+# The clock pin has M7's least width, one that the layer's width table
+# allows, and lies wholly inside the die.
+place_pin -pin_name core_clk -layer M7 -location [list $clock_x [expr {$die_height - 0.432}]] -pin_size {0.032 0.864}
 set_io_pin_constraint -pin_names [edge_names $block {disp_* core_rst_n credit_*}] \
   -region top:[span $middle_left $middle_right]
 # These patterns are read as lists, hence the doubled backslashes.

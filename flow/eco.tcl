@@ -1,0 +1,81 @@
+# LIBRARIES BY CORNER
+# The repair sees the slow and the fast corner at once, each with the
+# parasitics that sign-off extracted from the routed layout.
+set platform $::env(FLOW_HOME)/platforms/asap7
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach flavour {RVT LVT SLVT} {
+    foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${tag}_nldm_2*.lib*]] {
+      if {[string match *_250407.lib* $file]} continue
+      read_liberty -corner $corner $file
+    }
+  }
+  foreach file $::env(ECO_BLOCK_LIBS_$tag) {
+    read_liberty -corner $corner $file
+  }
+}
+
+# ROUTED DATABASE
+read_db $::env(LEVEL_DB)
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+# Shift paths are repaired for hold with scan_en free. Their setup is timed
+# in shift mode, at its own period.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+source $platform/setRC.tcl
+read_spef -corner slow $::env(ECO_SPEF_SS)
+read_spef -corner fast $::env(ECO_SPEF_FF)
+puts "before the ECO"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# REPAIR
+# Cells that the flow leaves out stay out. Only new and resized cells may
+# move: the others are locked around the legalization.
+set_dont_use $::env(ECO_DONT_USE)
+remove_fillers
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend before $inst
+  }
+}
+set_routing_layers -signal M2-$::env(ECO_TOP_LAYER) -clock M4-$::env(ECO_TOP_LAYER)
+global_route -start_incremental
+repair_timing -setup -setup_margin 2 -skip_pin_swap
+repair_timing -hold -hold_margin 0
+# The legalizer takes the kit's fillers between cells of different
+# threshold implants, which the repair may not use.
+unset_dont_use $::env(ECO_DONT_USE)
+foreach inst $before {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $before {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_route -end_incremental
+
+# ROUTING
+detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(ECO_TOP_LAYER) \
+  -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 0
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+
+# RESULTS
+estimate_parasitics -global_routing
+puts "after the ECO, before extraction"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_db $::env(ECO_DIR)/7_eco.odb
+write_def $::env(ECO_DIR)/7_eco.def
+write_verilog $::env(ECO_DIR)/7_eco.v
