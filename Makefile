@@ -5,11 +5,14 @@ SIGNOFF_JOBS ?= 8
 VERILATOR ?= verilator
 PYTHON ?= python3
 
-.PHONY: all sim model lint ci ci-frontend ci-tile-place ci-equivalence ci-early ci-floorplan signoff clean
+.PHONY: all sim model lint ci ci-frontend ci-tile-place ci-equivalence ci-early ci-floorplan signoff signoff-layout views clean
 all: tile-place top-place
 
 include tools/tools.mk
--include tools/sim.mk
+include tools/sim.mk
+include tools/netsim.mk
+include tools/flat_timing.mk
+include tools/checks.mk
 -include model/model.mk
 
 # SIMULATION IN VERILATOR
@@ -42,7 +45,7 @@ sim: $(SIM_DIR)/obj/Vduckweed_rs_tb
 ci: ci-frontend ci-tile-place ci-equivalence ci-early ci-floorplan
 
 ci-frontend:
-	$(SIGNOFF) run signoff/duckweed_rs.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci-top
+	$(SIGNOFF) run signoff/duckweed_rs.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff/ci-top
 	$(SIGNOFF) run signoff/rs_tile.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD_DIR)/signoff/ci-tile
 
 ci-tile-place: $(BUILD_DIR)/rs_tile/global_place.def
@@ -59,6 +62,50 @@ ci-floorplan: $(BUILD_DIR)/rs_tile/global_place.def
 	tests/faults/tile_pin_off_edge.sh $(BUILD_DIR)/rs_tile/fault_pin_off_edge.def
 	! FLOW_HOME=$(FLOW_HOME) scripts/check_floorplan.sh rs_tile $(BUILD_DIR)/rs_tile/fault_pin_off_edge.def > $(BUILD_DIR)/rs_tile/floorplan_fault.log 2>&1
 	grep '^FAIL .*on the top edge, not: busy' $(BUILD_DIR)/rs_tile/floorplan_fault.log
+
+# SIGN-OFF
+# Both levels from the RTL to GDS, the sign-off command on each, and the
+# project's own checks with the faults that each must catch. Every step
+# runs, and the target fails at the end if any of them failed.
+TOP_BUMPS := signoff/duckweed_rs.bumps.toml
+
+# Generated from the routed top and committed, since sign-off reads it.
+$(TOP_BUMPS): $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.def scripts/bump_sources.py flow/duckweed_rs/config.mk
+	$(PYTHON) scripts/bump_sources.py $< --pitch $$(sed -n 's/^export BUMP_PITCH = //p' flow/duckweed_rs/config.mk) \
+	  --pad $$(sed -n 's/^export BUMP_PAD = //p' flow/duckweed_rs/config.mk) -o $@
+
+signoff-layout: tile-gds tile-views top-gds $(TOP_BUMPS)
+
+SIGNOFF_STEPS := signoff-tile signoff-top netsim-tile netsim-top netsim-faults-tile netsim-faults-top flat-timing flat-timing-fault \
+  power-ratios slvt-share tile-clock-tree top-clock-tree check-faults
+
+.PHONY: signoff-tile signoff-top
+signoff-tile:
+	$(SIGNOFF) run signoff/rs_tile.toml -j $(SIGNOFF_JOBS)
+signoff-top:
+	$(SIGNOFF) run signoff/duckweed_rs.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff-layout
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "failed steps:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level.
+VIEWS_DIR := $(BUILD_DIR)/views
+views: signoff-layout
+	mkdir -p $(VIEWS_DIR)/rs_tile $(VIEWS_DIR)/duckweed_rs
+	cp $(BUILD_DIR)/rs_tile/final/rs_tile.gds $(BUILD_DIR)/rs_tile/final/rs_tile.v $(TILE_VIEW_FILES) \
+	  $(rs_tile_RESULTS)/6_final.spef $(VIEWS_DIR)/rs_tile/
+	cp constraints/rs_tile.func.sdc constraints/rs_tile.shift.sdc $(VIEWS_DIR)/rs_tile/
+	cp $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.gds $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.v \
+	  $(duckweed_rs_RESULTS)/6_final.spef $(VIEWS_DIR)/duckweed_rs/
+	cp constraints/duckweed_rs.func.sdc constraints/duckweed_rs.shift.sdc $(VIEWS_DIR)/duckweed_rs/
+	ls -l $(VIEWS_DIR)/*
 
 clean:
 	rm -rf $(BUILD_DIR)/*
