@@ -33,8 +33,14 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.16 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width $strap -spacing $gap -pitch $pitch -offset $row_offset
-add_pdn_stripe -grid top -layer M9 -width $strap -spacing $gap -pitch $pitch -offset $column_offset
+# A pair of M8 and M9 straps also runs halfway between bump rows and
+# columns and near the die's edges, so that no cell is more than a quarter
+# of the bump pitch of M7 away from an M8 strap. With straps at the bumps alone, the drop reached
+# 4.8% in the north of the middle channel, 20 to 30 um of M7 from the
+# nearest M8 strap.
+set half [expr {$pitch / 2.0}]
+add_pdn_stripe -grid top -layer M8 -width $strap -spacing $gap -pitch $half -offset [expr {fmod($row_offset, $half)}]
+add_pdn_stripe -grid top -layer M9 -width $strap -spacing $gap -pitch $half -offset [expr {fmod($column_offset, $half)}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
