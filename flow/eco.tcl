@@ -45,7 +45,40 @@ foreach inst [$block getInsts] {
 }
 set_routing_layers -signal M2-$::env(ECO_TOP_LAYER) -clock M4-$::env(ECO_TOP_LAYER)
 global_route -start_incremental
-repair_timing -setup -setup_margin 2 -skip_pin_swap
+
+# SLEW
+# Each pin over its slew limit gets a buffer halfway along the wire from its
+# driver, which drives that pin alone. This leaves the rest of the net, and
+# the top's grant repeater chains, as routed.
+proc pin_centre {block name} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set slash [string last / $name]
+  set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+with_output_to_variable slews {report_check_types -max_slew -violators -digits 2}
+set mended 0
+foreach line [split $slews "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  # The grant chains are kept from repairs by dont_touch, which the buffer
+  # must pass.
+  [$block findNet [get_full_name $net]] setDoNotTouch 0
+  [$block findInst [get_full_name [get_cells -of_objects $pin]]] setDoNotTouch 0
+  lassign [pin_centre $block $name] load_x load_y
+  lassign [pin_centre $block [get_full_name $driver]] driver_x driver_y
+  insert_buffer -buffer_cell $::env(ECO_SLEW_CELL) -load_pins $pin \
+    -location [list [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]] \
+    -buffer_name eco_slew -net_name eco_slew
+  incr mended
+}
+puts "slew: $mended pins given a buffer of their own"
+
+# SETUP AND HOLD
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin 0
 # The legalizer takes the kit's fillers between cells of different
 # threshold implants, which the repair may not use.
