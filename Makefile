@@ -70,11 +70,12 @@ ci-floorplan: $(BUILD_DIR)/rs_tile/global_place.def
 TOP_BUMPS := signoff/duckweed_rs.bumps.toml
 
 # Generated from the routed top and committed, since sign-off reads it.
-$(TOP_BUMPS): $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.def scripts/bump_sources.py flow/duckweed_rs/config.mk
-	$(PYTHON) scripts/bump_sources.py $< --pitch $$(sed -n 's/^export BUMP_PITCH = //p' flow/duckweed_rs/config.mk) \
+$(TOP_BUMPS): $(BUILD_DIR)/duckweed_rs/eco/final.stamp scripts/bump_sources.py flow/duckweed_rs/config.mk
+	$(PYTHON) scripts/bump_sources.py $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.def --pitch $$(sed -n 's/^export BUMP_PITCH = //p' flow/duckweed_rs/config.mk) \
 	  --pad $$(sed -n 's/^export BUMP_PAD = //p' flow/duckweed_rs/config.mk) -o $@
 
-signoff-layout: tile-gds tile-views top-gds $(TOP_BUMPS)
+# The top's release layout is the one after its ECO.
+signoff-layout: tile-gds tile-views top-eco $(TOP_BUMPS)
 
 SIGNOFF_STEPS := signoff-tile signoff-top netsim-tile netsim-top netsim-faults-tile netsim-faults-top flat-timing flat-timing-fault \
   power-ratios slvt-share tile-clock-tree top-clock-tree check-faults
