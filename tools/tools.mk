@@ -3,6 +3,7 @@
 # the placed netlist. Every run uses 8 threads and seed 1, so it repeats.
 BUILD_DIR ?= build
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 THREADS := 8
 SEED := 1
 GATESYN := gatesyn
