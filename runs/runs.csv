@@ -8,3 +8,10 @@ run,commit,level,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,re
 05,a36f049,rs_tile,placement,+12.4,0,not run,32,not run,3650,27987 with taps,05-ci-and-floorplan-check.rst
 05,a36f049,duckweed_rs,placement,-30.9,-0.125,not run,4406,not run,60120 with tiles,62052 with taps and tiles,05-ci-and-floorplan-check.rst
 06,b94e857,rs_tile,route,+1.5,0,+6.0 (FF),0,0 (router),not read,not read,06-tile-routed.rst
+07,8fc6612,rs_tile,sign-off (whole run),+4.9,0,+6.7 (FF),0,0 (router and deck),3713.7 cells 27415 placed,22404 synthesized,07-signoff-tile-route-top.rst
+07,0d723f7,duckweed_rs,global route (A),not run,not run,not run,6437,not run,not read,not read,07-signoff-tile-route-top.rst
+07,0d723f7,duckweed_rs,route (B),-61.5,-3.005,-11.4 (SS),113,2 (router),not read,not read,07-signoff-tile-route-top.rst
+07,0d723f7,duckweed_rs,route (C),-68.4,-1.087,+6.3,not kept,2 (router),not read,not read,07-signoff-tile-route-top.rst
+07,ae00cb7,duckweed_rs,route (D),-68.6,-1.168,+5.3,278,0 (router),not read,not read,07-signoff-tile-route-top.rst
+07,e9666b4,duckweed_rs,sign-off (E; stopped before drc),met,0,met,200,0 (router),not read,not read,07-signoff-tile-route-top.rst
+07,088f2d4,duckweed_rs,sign-off (F; whole run),+18.8,0,+7.0 (FF),153,27089 (deck; V6 spacing in grid vias),7582 cells 83512 die,24688 synthesized,07-signoff-tile-route-top.rst
