@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 8
 VERILATOR ?= verilator
 PYTHON ?= python3
 
-.PHONY: all sim model lint ci ci-frontend ci-tile-place ci-equivalence ci-early ci-floorplan signoff signoff-layout views clean
+.PHONY: all sim model lint ci ci-frontend ci-tile-place ci-equivalence ci-early ci-floorplan signoff signoff-layout views picture clean
 all: tile-place top-place
 
 include tools/tools.mk
@@ -94,6 +94,14 @@ signoff: signoff-layout
 	done; \
 	echo "failed steps:$${failed:- none}"; \
 	[ -z "$$failed" ]
+
+# LAYOUT PICTURE
+# The README's picture of the routed top, drawn by KLayout from the GDS.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+.PHONY: picture
+picture: $(BUILD_DIR)/duckweed_rs/eco/final.stamp scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.gds \
+	  runs/duckweed_rs_routed.png --width 700 --layers 20/0,30/0,40/0,50/0,60/0,70/0,80/0,90/0
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level.
