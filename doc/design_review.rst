@@ -12,7 +12,8 @@ reviewed in the same way and added here.
 
 The last column gives what has been run. Testbench results are at commit
 d1e0195, where all twelve runs pass in Verilator and in the four-state
-simulator. Layout results are from Run 02 (first placement of both levels).
+simulator. Layout results are from Run 07 (both levels routed, whole
+sign-off runs).
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +36,8 @@ simulator. Layout results are from Run 02 (first placement of both levels).
        ``wake_`` is registered at the east edge first.
      - placed timing of ``rs_tile`` at SS with scan, gates, OCV and
        uncertainty, then sign-off timing
-     - ``rs_tile`` meets +7.7 ps after placement repair at SS in Run 02.
-       Sign-off timing not run.
+     - Closed. ``rs_tile`` passes sign-off with setup +4.9 ps at SS in Run
+       07.
    * - R2
      - The fill bus, the broadcasts and the allocation buses of four tiles
        came to some 1,850 wires beside the crossbar. On M4 and M6 alone the
@@ -47,8 +48,10 @@ simulator. Layout results are from Run 02 (first placement of both levels).
        the middle columns. A cell-free band lets M2 carry the fill bus. Tiles
        are 1:2.2 and the aspect is held at most 1.2.
      - floorplan check in CI, global route of the top without overflow
-     - Open. The floorplan of Run 02 has a 55.62 um spine and an aspect of
-       1.176, but the top's global route overflows by 80,337.
+     - Closed. With a 60.48 um spine, 11.664 um channels and an aspect of
+       1.191 the top's global route leaves 153 gcell edges over their
+       adjusted capacity, all with free tracks, and the detailed route has
+       no violation (Run 07).
    * - R3
      - An ``stq_`` event arriving at 530 ps reached the root gate enable
        near 745 ps, while the root gate, which sees the clock about 340 ps
@@ -58,8 +61,8 @@ simulator. Layout results are from Run 02 (first placement of both levels).
        tile enables use registered valids only. Port payload registers are
        gated locally by their own valid.
      - gating checks in placed and signed-off timing at SS, both levels
-     - Gate enables are timed in the placement runs. No gating check failed
-       in Run 02. Clock trees are not built yet.
+     - Closed. Gating checks pass in sign-off at both levels with the
+       clock trees built (Run 07).
    * - R4
      - Random ``wake_`` traffic in the idle run changed the wakeup
        registers every cycle and kept every gate open by the plan's enable
@@ -72,7 +75,7 @@ simulator. Layout results are from Run 02 (first placement of both levels).
        hold of the ``wake_`` registers was replaced by S1.
      - power-ratio script on the routed netlists of both levels with
        ``test=workload``, ``test=idle`` and ``test=partial``
-     - not run yet
+     - Closed. Idle is 9.5% and partial load 30.8% of full load (Run 07).
    * - R5
      - With VDD and VSS alternating on a 50 um grid, the bumps of one rail
        are 100 um apart. A grid fed at one point for each bump had read
@@ -84,7 +87,10 @@ simulator. Layout results are from Run 02 (first placement of both levels).
        for the tile and 2.1% for the top, 2.4% at full load and 3% at 1.25
        times.
      - sign-off IR at both levels with the bump sources
-     - not run yet
+     - Open. The tile drops 0.201%. The top drops 3.58% on VDD and 2.04%
+       on VSS, with M8 and M9 straps also halfway between bump rows and
+       columns; the worst cells are in the north of the middle channel
+       (Run 07).
    * - R6
      - Load L granted in t, cancel applied five cycles later in the plan. A
        dependent D granted the cycle before broadcast with L's bit in its
@@ -174,7 +180,8 @@ simulator. Layout results are from Run 02 (first placement of both levels).
      - ``test=idle`` and ``test=partial``, which end with a ``wake_`` in
        the cycle of the first dispatch into an empty block, ``test=idle``
        for the power ratio
-     - ``test=idle`` and ``test=partial`` pass. Power ratio not run yet.
+     - ``test=idle`` and ``test=partial`` pass. Idle power is 9.5% of full
+       load (Run 07).
    * - S2
      - The cancel passes the east-edge register and the tile register, so
        it is applied six cycles after the grant. With five ages in the mask

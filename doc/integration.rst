@@ -223,8 +223,9 @@ Scan is full, with 20 chains.
 ``test_mode`` is held high during scan test, where it holds the asynchronous
 clear of the core reset synchronizer in the fabric domain inactive. Both are
 held low in functional operation. The two flops of that synchronizer are the
-only flops outside the chains. Chain lengths come from the scan-inserted
-netlists and are listed under Status.
+only flops outside the chains. The tile chains hold 1,499 and 1,500 flops,
+the top's three ``core_clk`` chains 1,260 or 1,261 and its ``fabric_clk``
+chain 70, 27,843 scan flops in all (Run 07).
 
 Hand-off views
 --------------
@@ -244,7 +245,8 @@ Hand-off views
    * - LEF
      - abstract with pins, obstructions and supply pins
    * - Liberty
-     - timing model at SS for setup and at SS and FF for hold
+     - timing model of the routed tile at SS, TT and FF, each written alone
+       and with the tile's clock tree in its arcs (181 to 208 ps at SS)
    * - netlist
      - routed gate-level Verilog with scan
    * - SPEF
@@ -253,7 +255,9 @@ Hand-off views
      - constraints of the functional and shift modes
 
 Power and static IR results for the full-load, idle and partial-load
-workloads come with the views.
+workloads come from ``make power-ratios``, which prints them per level.
+At TT the block takes 78.4 mW at full load, 7.5 mW idle and 24.2 mW with
+two tiles loaded (Run 07).
 
 Power grid
 ----------
@@ -261,8 +265,8 @@ Power grid
 The block has one supply pair, VDD and VSS, signed off at 0.63 V at SS. Its
 grid is fed from the package's 50 um bump array through M9 and M8. VDD and
 VSS bumps alternate in both directions, so the bumps of one rail are 100 um
-apart along each axis. The block's M9 straps run through every bump column
-and its M8 straps through every bump row, so the block must be placed on the
+apart along each axis. The block's M9 and M8 straps run through every bump
+column and row and halfway between them, so the block must be placed on the
 bump grid at the offset used in sign-off. Each bump feeds its strap over its
 16 um pad.
 
@@ -274,12 +278,11 @@ stay at or below M7.
 Status
 ------
 
-No level is signed off yet. This section lists the open sign-off items, the
-chain lengths and the figures of the last full run once the flow has reached
-sign-off.
-
-Both levels have been placed once at ``DEPTH`` 16 (Run 02). The tile meets
-timing at SS after placement repair (+7.7 ps). The top misses by 64.4 ps at
-paths into the tile pins, and its global route overflows, so neither clock
-trees nor routing have been built. At commit d1e0195 all twelve testbench
-runs pass in Verilator and in the four-state simulator.
+The tile is signed off (``SIGNOFF PASS``, Run 07). The top is routed to
+GDS with no router violation and meets setup and hold in both modes at
+SS, TT and FF, but its static drop at full load, 3.58% on VDD against its
+2.1% share, is open, DRC finds the V6 cuts of the grid's via stacks too
+close together, and the project's flat timing misses hold at FF by
+4.1 ps on ``disp_`` inputs when the port delays count from the mean clock
+arrival of all registers. The open items stand in the sign-off
+configuration's pending list.

@@ -303,7 +303,11 @@ write wins over an event on the same index in the same cycle. A flush clears
 pending for every entry whose store is as young as or younger than the flush
 age, in the flush cycle and ahead of the lookups of the flush's own group.
 A removed store never resolves or retires, so without this clear its entry
-would stay pending.
+would stay pending. The 64 age compares are made one cycle early, in d,
+between ``disp_flush_age`` at the port and the age that each entry will
+hold in d+1, and registered. The flush cycle then only qualifies them with
+the captured flush, which keeps the compares off the barrier path to the
+tiles (Run 07).
 
 A load with a barrier looks its pointer up in d+1. The barrier is set if the
 entry has the same wrap bit and is pending after the events and the flush of
@@ -741,7 +745,7 @@ Floorplan
 The die is near-square. Two rows of four tiles sit above and below a
 horizontal spine. The south row is placed as drawn and the north row is
 mirrored about the x axis, so every tile has its pin edge on the spine.
-Channels between tiles are 10.8 um wide.
+Channels between tiles are 11.664 um wide.
 
 Tile outline
 ~~~~~~~~~~~~
@@ -818,17 +822,17 @@ tiles in the same way.
 
 The kit's technology LEF gives horizontal pitches of 36 nm on M2, 48 nm on
 M4 and 64 nm on M6, and 80 nm on M8, which carries the grid. M4 gives 20.8
-tracks a um and M6 15.6, 36.5 together. We count 60% of them as usable,
-21.9 a um, because the grid straps, the vias and the pins take the rest.
+tracks a um and M6 15.6, 36.5 together. We count 55% of them as usable,
+20.1 a um, because the grid straps, the vias and the pins take the rest.
 
-* The 1,208 wires need 1,208 / 21.9 = 55.2 um of M4 and M6, 103 row pairs
-  (55.62 um).
+* The 1,208 wires need 1,208 / 20.1 = 60.1 um of M4 and M6, 112 row pairs
+  (60.48 um).
 * The fill bus needs 553 wires at 80% of 1/0.036 um, 22.2 a um, which is
   24.9 um, 47 row pairs (25.38 um).
 * The band with 9.72 um of cells on each side needs 44.82 um, less than the
   M4 and M6 demand.
 
-The spine is therefore 55.62 um. The band runs along its middle, and 15.12
+The spine is therefore 60.48 um. The band runs along its middle, and 17.55
 um of rows sit on each side of it, next to the tile pins. The top's cells
 sit in those rows, in the channels and in the margins. The fill bus runs on
 M2 between its stages without repeaters. At the platform's M2 values of 46
@@ -846,22 +850,30 @@ tried at ``DEPTH`` 24 moved the overflow only between 69,000 and 112,000.
 Run 04 keeps the tile's signals on M2 to M5 and leaves M6 between its
 straps to the top. With the tile's budgets taken from the top and the tile
 pins ordered by data flow, the overflow falls to 4,406, with 2.0% of the
-die over capacity, at the ends of the middle channel and in channel 1. The
-spine stays at 55.62 um, and its height stays open until the top routes
-clean.
+die over capacity, at the ends of the middle channel and in channel 1.
+
+In Run 07 the tile's abstract comes from its routed layout and blocks M1 to
+M5 except within 1 um of its edge. The first global route on it overflows
+by 6,437 tracks, mostly along the spine. Counting 55% of the M4 and M6
+tracks instead of 60% (60.48 um), channels of 11.664 um instead of 10.8,
+and holding back 15% of M4 to M7 in the global route instead of 25% bring
+the overflow to 113 gcell edges, all with free tracks. The detailed router
+then leaves two markers, both at the clock pin, which was drawn at a width
+that M7's width table does not allow.
 
 Die outline
 ~~~~~~~~~~~
 
 With margins of 5.184 um at the sides and 5.4 um at the top and bottom:
 
-* width 5.184 + 4 x 54.864 + 3 x 10.8 + 5.184 = 262.224 um,
-* height 5.4 + 122.04 + 55.62 + 122.04 + 5.4 = 310.500 um,
-* aspect 310.500 / 262.224 = 1.184, area 0.0814 mm2.
+* width 5.184 + 4 x 54.864 + 3 x 11.664 + 5.184 = 264.816 um,
+* height 5.4 + 122.04 + 60.48 + 122.04 + 5.4 = 315.360 um,
+* aspect 315.360 / 264.816 = 1.191, area 83,512 um2 (0.0835 mm2).
 
-These are the figures of the floorplan in Run 04 (Run 02 had 120.96 um
-tiles, 308.340 um and 1.176). They change with the spine if the route needs
-it, and the aspect must stay at most 1.2.
+These are the figures of the routed floorplan in Run 07 (Run 04 had
+262.224 by 310.500 um, aspect 1.184). They are the die outline that 52%
+tile utilization and the spine's track count give, and are frozen with the
+RTL as the goal on die area.
 
 Pins and top logic
 ~~~~~~~~~~~~~~~~~~
@@ -887,7 +899,7 @@ The block has 3,009 signal pins.
      - 936
      - M5, M7
    * - west
-     - ``fill_in_``, ``stq_``, on the spine (55.62 um)
+     - ``fill_in_``, ``stq_``, on the spine (60.48 um)
      - 601
      - M4, M6
    * - east
@@ -1420,7 +1432,7 @@ Mutants and coverage
 
 Sign-off runs mutants of the RTL against the testbench from the first
 landing whose testbench passes, and a surviving mutant gets a better test.
-Coverage is collected from RTL freeze on.
+Coverage is collected from RTL freeze on, in every CI run.
 
 Project checks
 ~~~~~~~~~~~~~~
@@ -1439,10 +1451,34 @@ DRC and LVS. Our own short scripts cover the rest:
 * the floorplan and scan check in CI (utilization, keep-outs, pin sides,
   chains and routing layers).
 
-CI runs the lock, design and bench checks of sign-off, the flow through
-global placement with an equivalence proof of its netlist, and the early
-sign-off checks of each level. ``make signoff`` rebuilds both levels from a
-clean checkout and runs everything.
+CI runs the lock, design, bench, mutant and coverage checks of sign-off,
+the flow through global placement with an equivalence proof of its
+netlist, and the early sign-off checks of each level. ``make signoff``
+rebuilds both levels from a clean checkout to GDS, runs sign-off on each,
+and then the scripts above with the deliberate fault that each must catch.
+The power ratios and the static drop of the three workloads come from
+sign-off's own power and IR checks, run once for each workload. The top
+counts its eight tiles at the tile's figure of the same run, and in the
+partial run the six empty tiles at the idle run's figure.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 8fc6612. Its last two changes came from the
+layout of the top (Run 07):
+
+* The store table's 64 age compares with the flush age moved one cycle
+  ahead, after the placed top missed setup by 30.9 ps on the barrier inputs
+  of four tiles, about 30 stages from the flush-age register (Run 04).
+* ``slot_any`` became a register of its own, after the first global route
+  of the top put the dispatch register's valids through the wakeup-lane
+  gates at the east end on the worst path (-99 ps at ``u_tile0/ext_tag``).
+
+Neither changes what is seen at the ports. Later RTL changes need a reason
+from a report, a review or a failing test, and are made as ECOs on the
+frozen design. The die outline of the frozen design, 264.816 by 315.360 um
+(83,512 um2, aspect 1.191, see Die outline), joins the limits as the goal
+on die area.
 
 Figures
 -------
@@ -1465,8 +1501,8 @@ Figures
      - Run 01, Run 04
    * - top cells
      - 16,000
-     - 23,120 (25,211 in the trial synthesis), 51,606 placed
-     - Run 01, Run 02
+     - 24,688 synthesized (25,211 in the trial synthesis)
+     - Run 01, Run 07
    * - average cell area with scan flops
      - 0.14 um2
      - 0.149 um2
@@ -1477,30 +1513,32 @@ Figures
      - Run 04 floorplan
    * - spine height
      - 45.09 um, band 25.11 um
-     - 55.62 um, band 25.38 um, derived from the pins. The global route
-       overflows, so this is open.
-     - Run 02
+     - 60.48 um, band 25.38 um, derived from the pins at 55% track use
+     - Run 07
    * - die outline
      - 267.2 by 297.0 um
-     - 262.224 by 310.500 um, aspect 1.184
-     - Run 04 floorplan
-   * - tile and top timing at SS, ideal clocks
-     - as tabled
-     - tile +12.4 ps, top -30.9 ps after placement repair
-     - Run 04
-   * - top global-route overflow
-     - none
-     - 4,406 (2.0% of the die over capacity)
-     - Run 04
+     - 264.816 by 315.360 um, aspect 1.191
+     - Run 07
+   * - tile and top timing, routed, sign-off
+     - no violation
+     - tile setup +4.9 ps (SS), hold +6.7 ps (FF); top setup +18.8 ps (SS), hold +7.0 ps (FF)
+     - Run 07
+   * - top routing
+     - no overflow
+     - global route 153 gcell edges over their adjusted capacity, all
+       with free tracks; no violation after detailed routing
+     - Run 07
    * - scan chain lengths
      - 2,400, 1,200, under 100
-     - about 1,500, 1,250, under 100 (estimate)
-     - scan insertion
-   * - clock latencies of the gates
+     - 16 tile chains of 1,499 and 1,500, three top chains of 1,260 or
+       1,261, and 70 on the fabric clock
+     - Run 07, scan shift simulation
+   * - clock latency at SS
      - 340, 150, 60 ps
-     - estimate
-     - clock tree
+     - tile pins 219 to 229 ps, the tile's own tree 218 ps, the top's
+       registers 422 to 457 ps
+     - Run 07, clock-tree report
    * - bump sites on the die
      - about 30
-     - estimate
-     - grid of the top
+     - 30 (5 columns by 6 rows)
+     - Run 07
