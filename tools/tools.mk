@@ -33,14 +33,29 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TILE_GDS=$(abspath $(BUILD_DIR))/rs_tile/final/rs_tile.gds \
   -o $(abspath $(call results,$(1)))/1_2_yosys.v -o $(abspath $(call results,$(1)))/1_2_yosys.sdc
 
+# CONTENT STAMPS
+# A stamp holds the checksums of a step's source files and keeps its date
+# while they stay the same, so that a step is redone when the content of
+# its sources changes, not their dates, as after a fresh checkout.
+define content_stamp
+$(BUILD_DIR)/stamps/$(1).md5: $(2)
+	mkdir -p $$(@D)
+	md5sum $$^ > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call content_stamp,tile-synth,$(TILE_RTL) constraints/rs_tile.func.sdc tools/synth.tcl))
+$(eval $(call content_stamp,top-synth,$(TOP_RTL) constraints/duckweed_rs.func.sdc tools/synth.tcl))
+$(eval $(call content_stamp,tile-views,flow/write_abstract.tcl constraints/rs_tile.func.sdc))
+$(eval $(call content_stamp,eco,flow/eco.tcl constraints/rs_tile.func.sdc constraints/duckweed_rs.func.sdc))
+
 # SYNTHESIS
-$(BUILD_DIR)/rs_tile/synth/rs_tile.v: $(TILE_RTL) constraints/rs_tile.func.sdc tools/synth.tcl
+$(BUILD_DIR)/rs_tile/synth/rs_tile.v: $(BUILD_DIR)/stamps/tile-synth.md5
 	mkdir -p $(@D)
 	SCAN_ENABLE_FREE=1 $(GATESYN) tools/synth.tcl -top rs_tile -sdc constraints/rs_tile.func.sdc \
 	  -out $(@D) -threads $(THREADS) -- $(TILE_RTL) > $(@D).log 2>&1 || (tail -20 $(@D).log; false)
 	tail -6 $(@D).log
 
-$(BUILD_DIR)/duckweed_rs/synth/duckweed_rs.v: $(TOP_RTL) constraints/duckweed_rs.func.sdc tools/synth.tcl
+$(BUILD_DIR)/duckweed_rs/synth/duckweed_rs.v: $(BUILD_DIR)/stamps/top-synth.md5
 	mkdir -p $(@D)
 	SCAN_ENABLE_FREE=1 $(GATESYN) tools/synth.tcl -top duckweed_rs -sdc constraints/duckweed_rs.func.sdc \
 	  -out $(@D) -threads $(THREADS) -blackbox rs_tile -- $(TOP_RTL) > $(@D).log 2>&1 || (tail -20 $(@D).log; false)
@@ -49,7 +64,7 @@ $(BUILD_DIR)/duckweed_rs/synth/duckweed_rs.v: $(TOP_RTL) constraints/duckweed_rs
 # The flow starts from the gatesyn netlist, placed where its own synthesis
 # step would leave it.
 define flow_input
-$(call results,$(1))/1_2_yosys.v: $(BUILD_DIR)/$(1)/synth/$(1).v constraints/$(1).func.sdc
+$(call results,$(1))/1_2_yosys.v: $(BUILD_DIR)/$(1)/synth/$(1).v
 	mkdir -p $$(@D)
 	cp $$< $$@
 	cp constraints/$(1).func.sdc $$(@D)/1_2_yosys.sdc
@@ -105,7 +120,7 @@ top-place: $(duckweed_rs_RESULTS)/3_6_place_repair_timing.odb
 # LEF and Liberty of the routed tile with its extracted parasitics, one
 # laypnr session a corner, for the top to place and time its eight instances.
 TILE_FINAL := $(rs_tile_RESULTS)/6_final.odb
-$(TILE_VIEWS)/rs_tile_ss.lib: $(BUILD_DIR)/rs_tile/final/rs_tile.gds flow/write_abstract.tcl constraints/rs_tile.func.sdc
+$(TILE_VIEWS)/rs_tile_ss.lib: $(BUILD_DIR)/rs_tile/final/rs_tile.gds $(BUILD_DIR)/stamps/tile-views.md5
 	mkdir -p $(@D)
 	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' -e '/^set_clock_uncertainty/d' \
 	  constraints/rs_tile.func.sdc > $(@D)/views.sdc
@@ -232,7 +247,7 @@ $(BUILD_DIR)/$(1)/eco/routed.odb: $$($(1)_RESULTS)/5_route.odb | $(BUILD_DIR)/$(
 	mkdir -p $$(@D)
 	cp $$($(1)_RESULTS)/6_final.spef $$(@D)/routed.spef
 	cp $$($(1)_RESULTS)/6_final.odb $$@
-$(BUILD_DIR)/$(1)/eco/7_eco.odb: $(BUILD_DIR)/$(1)/eco/routed.odb flow/eco.tcl constraints/$(1).func.sdc
+$(BUILD_DIR)/$(1)/eco/7_eco.odb: $(BUILD_DIR)/$(1)/eco/routed.odb $(BUILD_DIR)/stamps/eco.md5
 	SCAN_ENABLE_FREE=1 FLOW_HOME=$(FLOW_HOME) ECO_DIR=$$(@D) LEVEL_DB=$$< LEVEL_SDC=constraints/$(1).func.sdc \
 	  ECO_SPEF_SS=$$(@D)/routed.spef ECO_SPEF_FF=$$(@D)/routed.spef \
 	  ECO_BLOCK_LIBS_SS='$(2)' ECO_BLOCK_LIBS_FF='$(3)' ECO_TOP_LAYER=$(4) \
