@@ -233,3 +233,9 @@ workload, the six empty tiles of the partial run at the idle figure)::
 The columns are the top's own cells, the eight tiles and the block, in mW.
 The SLVT share of the whole block is 28.2% (the top alone 45.6%, each tile
 23.4%), under the 35% limit.
+
+``make signoff`` was not run end to end from a clean checkout in this run.
+Each of its steps ran on the same files: the layout of both levels with the
+ECO, the whole sign-off of each level, the netlist simulations with their
+faults, flat timing and its fault, the power and drop runs of the three
+workloads, the SLVT share and the clock-tree reports.
