@@ -104,3 +104,8 @@ max = 6
 figure = "bench_wakeup_loop_cycles"    # a load's issue to its dependent's issue
 min = 2
 max = 2
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"                # 264.816 x 315.360 um, aspect 1.191, from 52% tile utilization and the spine's tracks
+max = 83600

@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.032]
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"                # 54.864 x 122.040 um, 52% utilization at floorplan
+max = 6700
