@@ -49,6 +49,31 @@ proc worst {paths} {
   picoseconds [[lindex $paths 0] slack]
 }
 
+# Reference for a clock's port delays: the register of the level's own
+# logic (outside the tile instances) whose clock arrival, midway between
+# early and late, lies nearest the mean of them all.
+proc at_mean_arrival {clock} {
+  set_propagated_clock [get_clocks $clock]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set instance [$pin instance]
+    if {[string first / [get_full_name $instance]] >= 0} continue
+    if {[llength [get_pins -quiet -of_objects $instance -filter "direction == output && is_clock == 1"]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} continue
+    dict set arrivals $pin [expr {($early + $late) / 2.0}]
+  }
+  if {![dict size $arrivals]} {
+    error "no register of the top level on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set ranked [lsort -real -index 0 [lmap {pin time} $arrivals { list [expr {abs($time - $mean)}] $pin }]]
+  set reference [lindex $ranked 0 1]
+  note "  $clock port reference: [get_full_name $reference], mean of [dict size $arrivals] registers [format %.1f $mean] ps"
+  list -clock $clock -reference_pin $reference
+}
+
 proc start_name {pin} {
   if {[$pin is_top_level_port]} {
     return [get_full_name $pin]
@@ -166,9 +191,23 @@ foreach {mode sdc} $modes {
   }
 
   # CONSTRAINTS
-  # The SDC takes its port budgets from the mean arrival of the built tree.
-  set ::clock_tree_built 1
-  read_sdc $sdc
+  # Port budgets count from the mean clock arrival at the level's own
+  # registers, which sign-off sees with the tiles as macros. Linked flat, the
+  # SDC's helper would count the tiles' registers too and move every budget
+  # later, so its source line is taken out and at_mean_arrival above stands in.
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set helper "source /opt/signoff/sdc.tcl"
+  if {[regexp -all -line "^[string map {. \\.} $helper]\$" $text] != 1} {
+    error "$sdc does not load the port reference helper exactly once"
+  }
+  regsub -line "^[string map {. \\.} $helper]\$" $text "" text
+
+  set file [open $out/$mode/flat.sdc w]
+  puts -nonewline $file $text
+  close $file
+  read_sdc $out/$mode/flat.sdc
   set_propagated_clock [all_clocks]
 
   # SLACK
@@ -191,6 +230,25 @@ foreach {mode sdc} $modes {
     }
     report_checks -path_delay $side -group_path_count 10 -format full_clock_expanded \
       -fields {slew cap fanout} -digits 1 > $out/$mode/$check.rpt
+  }
+
+  # NAMED PINS
+  # Worst setup and hold paths through each pin given, with the clock paths
+  # in full, to set beside sign-off's paths through the same tile pins.
+  if {[info exists ::env(FLAT_THROUGH)] && $::env(FLAT_THROUGH) ne ""} {
+    file delete $out/$mode/through.rpt
+    foreach name $::env(FLAT_THROUGH) {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+      }
+      if {![llength $pin]} {
+        error "no pin or port $name to report through"
+      }
+      foreach side {max min} {
+        report_checks -path_delay $side -through $pin -format full_clock_expanded -digits 1 >> $out/$mode/through.rpt
+      }
+    }
   }
 
   # BLOCK INSTANCES
