@@ -59,7 +59,7 @@ ci-early: $(BUILD_DIR)/rs_tile/global_place.def top-synth
 ci-floorplan: $(BUILD_DIR)/rs_tile/global_place.def
 	FLOW_HOME=$(FLOW_HOME) scripts/check_floorplan.sh rs_tile $<
 	cp $< $(BUILD_DIR)/rs_tile/fault_pin_off_edge.def
-	tests/faults/tile_pin_off_edge.sh $(BUILD_DIR)/rs_tile/fault_pin_off_edge.def
+	tests/cases/tile_pin_off_edge.sh $(BUILD_DIR)/rs_tile/fault_pin_off_edge.def
 	! FLOW_HOME=$(FLOW_HOME) scripts/check_floorplan.sh rs_tile $(BUILD_DIR)/rs_tile/fault_pin_off_edge.def > $(BUILD_DIR)/rs_tile/floorplan_fault.log 2>&1
 	grep '^FAIL .*on the top edge, not: busy' $(BUILD_DIR)/rs_tile/floorplan_fault.log
 
@@ -96,12 +96,13 @@ signoff: signoff-layout
 	[ -z "$$failed" ]
 
 # LAYOUT PICTURE
-# The README's picture of the routed top, drawn by KLayout from the GDS.
+# The README's floorplan of the routed top, drawn by KLayout from the top's
+# DEF and the tile's abstract.
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 .PHONY: picture
-picture: $(BUILD_DIR)/duckweed_rs/eco/final.stamp scripts/layout_picture.py
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.gds \
-	  runs/duckweed_rs_routed.png --width 700 --layers 20/0,30/0,40/0,50/0,60/0,70/0,80/0,90/0
+picture: $(BUILD_DIR)/duckweed_rs/eco/final.stamp $(TILE_VIEWS)/rs_tile.lef scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.def \
+	  $(TILE_VIEWS)/rs_tile.lef runs/duckweed_rs_floorplan.png --width 600
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level.

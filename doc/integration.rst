@@ -3,14 +3,64 @@ Duckweed-RS integration notes
 
 Duckweed-RS is delivered as one hardened block, ``duckweed_rs``, which
 contains eight instances of the hardened queue tile ``rs_tile``. It has no
-other macros. The floorplanned outline is 262.224 by 308.340 um (first
-placement, Run 02), and it may still change with the spine while the top's
-routing is fixed. ``disp_``, ``credit_`` and the scan ports are on the north
-edge and ``issue_`` on the south edge. The fill bus enters at the west end
-of the spine and leaves at the east end, and ``wake_``, ``cancel_`` and AHB
-are on the east edge. Every port and register is specified in the
-Duckweed-RS interface, and the floorplan and budgets in the Duckweed-RS
-specification.
+other macros. The die is 264.816 by 315.360 um, the outline frozen with the
+RTL (Run 07). Every port and register is specified in the Duckweed-RS
+interface, and the floorplan, budgets and clocking are derived in the
+Duckweed-RS specification.
+
+Floorplan and pins
+------------------
+
+The tiles stand in two rows of four, 54.864 by 122.040 um each, with
+11.664 um channels between the columns. The south row (``u_tile0`` to
+``u_tile3``, west to east) is placed as drawn at y = 5.400 um, and the north
+row (``u_tile4`` to ``u_tile7``) is mirrored about the x axis at
+y = 187.920 um, so that every tile's pins face the 60.48 um spine between
+the rows. A band from y = 144.720 to 170.100 um across the whole spine is
+kept free of cells and carries the fill bus on M2. The top routes its
+signals on M2 to M7 and the tiles on M2 to M5. M6 holds only the tiles'
+straps, and M8 and M9 carry only the top's supply grid.
+
+Every signal pin sits on the die edge, at least two tracks of its layer
+from the next.
+The counts and layers below are those of the routed top after its ECO
+(Run 07, layout F). Coordinates are from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 52 10 28
+
+   * - edge
+     - ports and position
+     - pins
+     - layers
+   * - north
+     - ``disp_``, ``credit_``, ``core_rst_n`` and ``core_clk`` over the two
+       middle tile columns (x = 71.7 to 193.1 um). ``scan_en``,
+       ``test_mode`` and ``scan_in[16]`` to ``[19]`` over the west column,
+       ``scan_out[16]`` to ``[19]`` over the east column, and the pins of
+       tile N's chains over tile N's column.
+     - 751
+     - M5 438, M7 313
+   * - south
+     - ``issue_``. Pipe N (N < 4) leaves below the west half of tile N's
+       column and pipe N + 4 below its east half.
+     - 936
+     - M5 540, M7 396
+   * - west
+     - ``fill_in_`` and ``stq_`` within the spine (y = 127.44 to 187.92 um)
+     - 601
+     - M4 347, M6 254
+   * - east
+     - ``fill_out_``, ``wake_``, ``cancel_``, ``ahb_``, ``fabric_clk`` and
+       ``fabric_rst_n`` within the spine
+     - 721
+     - M4 417, M6 304
+
+``core_clk`` is a single M7 pin 32 nm wide and 864 nm long at
+x = 133.072 um, which lies wholly inside the die at its north edge, since
+M7's width table allows no pin that straddles the edge. The supply enters
+only through the bumps (see Power grid).
 
 Clocks
 ------
@@ -32,9 +82,49 @@ Clocks
        end.
 
 Both clocks run in functional mode, and both shift at 100 MHz in scan
-mode. The block's own tree is balanced against the tile's clock latency,
-and the block's timing model carries the insertion delay from each clock
-port.
+mode. The top's tree is balanced against the clock latency in the tile's
+timing view, so the tile registers and the top's own registers see about
+the same arrival.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The insertion delays below are measured from the clock pin with extracted
+parasitics and propagated clocks, without derates. The top's figures come
+from the clock-tree report of the routed top after its ECO (Run 07,
+layout F), and the tile's from its timing views (Run 07).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - clock and end points
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk`` to the top's 3,781 registers
+     - 443 to 475, mean 462
+     - not reported
+     - 271 to 303, mean 291
+   * - ``core_clk`` to the eight tile clock pins
+     - 226 to 239
+     - not reported
+     - 141 to 150
+   * - tile clock pin to the tile's registers, in the tile's Liberty
+     - 181 to 208
+     - 134 to 158
+     - 108 to 131
+   * - ``fabric_clk`` to the AHB slave's 72 registers
+     - 86 to 92
+     - not reported
+     - 51 to 58
+
+The port budgets (see Port timing) count from the clock at the top's own
+registers, not from the clock pin. At SS that edge is about 462 ps after the edge at
+``core_clk``, so the chip's clock tree must reach the block's ``core_clk``
+pin that much earlier than the registers that talk to its ports, or the
+neighbours' budgets must allow for the difference. The same holds for
+``fabric_clk`` with about 90 ps.
 
 Resets
 ------
@@ -50,14 +140,34 @@ from reset controllers on those clocks.
   master and the slave leave reset on the same ``fabric_clk`` edge.
 
 The two domains are independent. Either reset can be asserted alone at any
-time, in mid-traffic, and one cycle of its clock is long enough.
+time, in mid-traffic, and one cycle of its clock is long enough. A core
+reset runs as follows.
 
-* Counting the first cycle with ``core_rst_n`` low as cycle 0, the block
-  ignores ``disp_`` from cycle 0, ``credit_count`` is zero from cycle 2 and
-  ``issue_valid`` from cycle 4.
-* Counting the first cycle with ``core_rst_n`` high as cycle 0, the block
-  returns ``DEPTH`` credits for every queue in cycle 4, and the slot offered
-  in cycle 4 is the first it takes.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - cycles counted from
+     - cycle
+     - at the ports
+   * - the first with ``core_rst_n`` low
+     - 0
+     - ``disp_`` is ignored from this cycle on
+   * -
+     - 2
+     - ``credit_count`` is zero
+   * -
+     - 4
+     - ``issue_valid`` is zero
+   * - the first with ``core_rst_n`` high
+     - 4
+     - ``credit_count`` returns ``DEPTH`` (16) for every queue, once. The
+       slot offered in this cycle is the first the block takes.
+
+For a reset of L cycles, slots and flushes offered up to cycle L+3 of the
+reset are ignored. The start-up credits are the only credits rename holds
+after a core reset (see Rename).
+
 * While the fabric side sees the core domain in reset, every AHB transfer,
   including one in progress, ends with a two-cycle ERROR response. A
   transfer answered with ERROR has no effect.
@@ -188,9 +298,30 @@ Fill bus
 
 The 552-bit L2 fill bus belongs to the load-store unit, which sets its
 latency and its end budgets. It enters at the west end of the spine, passes
-two flop stages in the block and leaves at the east end. ``fill_out_valid``
-in cycle c+2 equals ``fill_in_valid`` in cycle c, and ``fill_out_data`` holds
-the last valid beat while the valid is low.
+two flop stages in the block and leaves at the east end. Its latency
+through the block is two ``core_clk`` cycles: ``fill_out_valid`` in cycle
+c+2 equals ``fill_in_valid`` in cycle c, and ``fill_out_data`` holds the
+last valid beat while the valid is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - stage
+     - placement and timing
+   * - input pins
+     - west edge, on M4 and M6 within the spine, 0.53 ns input budget
+   * - stage 1
+     - west half of the spine. Its valid flop runs every cycle, and its
+       data sits behind eight clock gates of 69 bits, opened by
+       ``fill_in_valid``.
+   * - stage 1 to 2
+     - straight on M2 in the cell-free band, without repeaters, about
+       170 ps over 200 um (estimate from the platform's wire values)
+   * - stage 2
+     - east half of the spine, gated like stage 1 by its own valid input
+   * - output pins
+     - east edge, on M4 and M6 within the spine, 0.53 ns output budget
 
 The stages have no reset, valid included, so the bus runs through a core
 reset of the block. The load-store unit must hold ``fill_in_valid`` low
@@ -200,32 +331,52 @@ stages. After power-up ``fill_out_valid`` is unknown until then.
 Scan and test
 -------------
 
-Scan is full, with 20 chains.
+Scan is full, with 20 chains. Each chain keeps to one clock and is not
+inverting. The lengths are those of the routed netlists (Run 07).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 20 54
+   :widths: 22 18 30 30
 
    * - ``scan_in``, ``scan_out`` bits
      - clock
      - chains
+     - flops a chain
    * - 2N, 2N+1
      - ``core_clk``
      - tile N
+     - 1,499 and 1,500
    * - 16 to 18
      - ``core_clk``
      - top
+     - 1,260, 1,260 and 1,261
    * - 19
      - ``fabric_clk``
      - top, AHB slave
+     - 70
 
-``scan_en`` is the shift enable and the test enable of every clock gate.
-``test_mode`` is held high during scan test, where it holds the asynchronous
-clear of the core reset synchronizer in the fabric domain inactive. Both are
-held low in functional operation. The two flops of that synchronizer are the
-only flops outside the chains. The tile chains hold 1,499 and 1,500 flops,
-the top's three ``core_clk`` chains 1,260 or 1,261 and its ``fabric_clk``
-chain 70, 27,843 scan flops in all (Run 07).
+``scan_en`` is the shift enable and the test enable of every clock gate,
+so every gated clock runs while it is high. ``test_mode`` holds the
+asynchronous clear of the core reset synchronizer in the fabric domain
+inactive. The two flops of that synchronizer are the only flops outside the
+chains, 27,843 scan flops in all. In functional operation both are held
+low.
+
+The test protocol is as follows.
+
+* Shift: ``scan_en`` and ``test_mode`` high, both clocks at up to 100 MHz.
+  ``scan_in`` changes after the falling edge and ``scan_out`` is sampled
+  before it. The resets are synchronous, so they reach no flop while
+  ``scan_en`` is high, and the shift simulation holds them high. A load
+  takes 1,500 cycles, 15 us at 100 MHz.
+* Capture: ``scan_en`` low and ``test_mode`` still high, so the fabric
+  domain does not see a core reset through the synchronizer.
+* Shift is timed by the shift mode at 100 MHz. Capture is timed by the
+  functional mode, since ``test_mode`` reaches nothing but that clear.
+
+The project checks the chains only by simulation. Every chain of the routed
+top shifts a pattern end to end in 4,772 cycles (Run 07). No test patterns
+or fault coverage are delivered, since the flow has no pattern generation.
 
 Hand-off views
 --------------
@@ -259,21 +410,179 @@ workloads come from ``make power-ratios``, which prints them per level.
 At TT the block takes 78.4 mW at full load, 7.5 mW idle and 24.2 mW with
 two tiles loaded (Run 07).
 
+Power
+-----
+
+Power comes from sign-off's power check at TT, one run for each of the
+testbench's three workloads, over each run's steady window. The activity
+comes from a run without cell delays, so glitch power is left out. The top
+counts each tile at the tile's own figure for the same workload, and in
+the partial run the six empty tiles at the idle figure. The figures below
+are those of the tile (Run 07) and of the routed top after its ECO
+(Run 07, layout F). The block's figures rest on the tile's own run rather
+than on the tiles' activity inside the top, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 16 12 12
+
+   * - workload
+     - one tile (mW)
+     - top cells (mW)
+     - block (mW)
+     - of full load
+     - limit
+   * - full load (``test=workload``)
+     - 6.546
+     - 26.017
+     - 78.387
+     - 100%
+     -
+   * - idle (``test=idle``)
+     - 0.134
+     - 6.402
+     - 7.478
+     - 9.5%
+     - 15%
+   * - two tiles loaded (``test=partial``)
+     - 5.396
+     - 12.573
+     - 24.173
+     - 30.8%
+     - 40%
+
+At full load the tile's clock network takes 1.034 mW and its leakage
+0.100 mW. The top's own clock network takes 2.460 mW and its leakage
+0.585 mW.
+
+Static drop comes from sign-off's IR check on the same runs, with ideal
+supplies at the bumps (top) or at the tile's M6 pins (tile).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - level and workload
+     - VDD
+     - VSS
+     - limit
+   * - tile, full load
+     - 0.183% (1.28 mV)
+     - 0.201% (1.41 mV)
+     - 0.3%
+   * - top, full load
+     - 3.58% (25.1 mV)
+     - 2.04% (14.2 mV)
+     - 2.1%
+   * - top, idle
+     - 1.07%
+     - 0.80%
+     -
+   * - top, all tiles at the partial-load tile figure
+     - 1.96%
+     - 1.33%
+     -
+
+The top's full-load drop on VDD is over its share (see Status).
+
 Power grid
 ----------
 
 The block has one supply pair, VDD and VSS, signed off at 0.63 V at SS. Its
 grid is fed from the package's 50 um bump array through M9 and M8. VDD and
 VSS bumps alternate in both directions, so the bumps of one rail are 100 um
-apart along each axis. The block's M9 and M8 straps run through every bump
-column and row and halfway between them, so the block must be placed on the
-bump grid at the offset used in sign-off. Each bump feeds its strap over its
-16 um pad.
+apart along each axis.
 
 The block's share of static drop is 2.4% of VDD at full load (0.3% in the
 tiles and 2.1% from the bumps to the tile pins), which is 3% at 1.25 times
 full load. The drop above the bumps is not part of it. Signals of the block
 stay at or below M7.
+
+Bumps
+~~~~~
+
+Sign-off places the bump array centred on the die, and the block must be
+placed on the package's bump grid at the same offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - bumps on the die
+     - 30, in 5 columns and 6 rows, 15 for VDD and 15 for VSS
+   * - bump centres, from the die's south-west corner
+     - x = 32.408 + 50 i um (i = 0 to 4), y = 32.680 + 50 j um
+       (j = 0 to 5)
+   * - rail of bump (i, j)
+     - VDD where i + j is even, VSS where it is odd
+   * - pad
+     - 16 um, wholly inside the die
+   * - M9 straps (vertical)
+     - a VDD and a VSS strap, each 1.6 um wide and 3.2 um apart, under
+       every bump column and halfway between columns, every 25 um
+   * - M8 straps (horizontal)
+     - the same along every bump row and halfway between rows
+   * - feed in sign-off
+     - five points on the M9 strap of the bump's own rail under each pad,
+       75 points a rail
+
+The figures come from the top's grid script and from the bump sources that
+are generated from the routed top (Run 07, layout F). Under the north bump
+of the middle column (i = 2, j = 5), which is a VSS bump, lie the clock
+trunk and the ``disp_`` port buffers, and that is where VDD drops most.
+
+ASAP7 DRC classes
+-----------------
+
+The kit has no sign-off DRC deck. Sign-off runs the flow's KLayout deck and
+judges only the rules that the platform's stock blocks do not break. The
+markers of the rules that stock blocks break too are counted and not
+judged. A die of more than 36 windows of 10 um is checked on a fifth of
+them, so the counts below cover 173 of the top's 864 windows and 36 of the
+tile's 78 (Run 07, layout F for the top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 15 15
+
+   * - rule
+     - what it checks
+     - top
+     - tile
+   * - V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2
+     - a via exactly as wide as the metal above it across that metal
+     - 187,608
+     - 6,675
+   * - M4.S.3, M4.S.4, M4.S.5, M5.S.5
+     - tip-to-tip spacing and least parallel run of M4 and M5 on adjacent
+       tracks
+     - 13,705
+     - 3,043
+   * - M5.W.2
+     - widest horizontal M5 (480 nm)
+     - 3,882
+     -
+   * - M1.S.2
+     - M1 spacing beside an edge longer than 36 nm
+     - 4,461
+     - 1,186
+   * - LIG.S.4-5, LIG.LISD.S.7, LIG.SDT.S.8, GATE.S.1, GATE.ACTIVE.S.4,
+       V0.S.1, V1.S.4
+     - spacing and pitch rules of the local interconnect, gate, V0 and V1
+     - 4,411
+     - 1,140
+   * - all 18 rules (top) and 9 rules (tile)
+     -
+     - 214,067
+     - 12,044
+
+One rule outside these classes fails on the top: V6.S.1-2-3 (V6 cuts at
+least 45 nm apart), with 27,089 markers in the V6 arrays of the grid's
+M2-to-M7 via stacks. It is open (see Status). The tile has none. A
+chip-level run of the same deck will find the markers of the classes above
+inside the block as well.
 
 Status
 ------

@@ -54,6 +54,7 @@ export CTS_ARGS = -repair_clock_nets -max_skew 10 -max_slew 60 \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/duckweed_rs/post_cts.tcl
+export TREE_REPAIR_TCL = $(FLOW_DIR)/tree_repair.tcl
 export GRANT_TREE_TCL = $(FLOW_DIR)/duckweed_rs/grant_tree.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 5

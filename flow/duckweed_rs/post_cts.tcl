@@ -19,12 +19,4 @@ set_false_path -setup -through [get_pins -of_objects $gates -filter "name == SE"
 source $::env(GRANT_TREE_TCL)
 
 # TIMING REPAIR
-estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+source $::env(TREE_REPAIR_TCL)

@@ -39,6 +39,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_s
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/rs_tile/post_cts.tcl
+export TREE_REPAIR_TCL = $(FLOW_DIR)/tree_repair.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5

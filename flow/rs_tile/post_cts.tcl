@@ -15,12 +15,4 @@ set_wire_rc -clock -layer M5
 set_false_path -setup -through [get_pins u_tile_gate.u_icg/SE]
 
 # TIMING REPAIR
-estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+source $::env(TREE_REPAIR_TCL)

@@ -11,9 +11,11 @@ hardened queue tile, `rs_tile`, placed eight times, and the top,
 performance counters, an AHB-Lite port on the fabric clock and two stages of
 the 552-bit L2 fill bus.
 
-![Routed top level: eight tiles, the spine between the two rows, M2 to M9 drawn](runs/duckweed_rs_routed.png)
+![Floorplan of the routed top: eight tiles in two rows, the spine between them with the fill-bus band, the channels, and the M8 and M9 supply straps](runs/duckweed_rs_floorplan.png)
 
-The picture of the routed top (run 07) is drawn from its GDS by `make picture`.
+The floorplan of the routed top after its ECO (run 07, layout F) is drawn
+to scale from its DEF by `make picture`. The grey areas are the top's own
+cells.
 
 **Status: not signed off.** The RTL is frozen (see the specification,
 RTL freeze). Both levels are routed to GDS. The tile passes its whole
@@ -69,7 +71,7 @@ and 8 ps of uncertainty, unless the row says otherwise.
 | `designs/`, `signoff/` | sign-off configuration and limits of each level |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and layout pictures |
-| `tests/` | own test inputs (`tests/cases/`) and deliberate faults for the own checks (`tests/faults/`) |
+| `tests/cases/` | the project's own test inputs: scripts that plant a deliberate fault in a copy of each own check's input. Files taken from elsewhere would stand in `tests/fixtures/`, and there are none |
 
 ## Building
 
@@ -90,7 +92,7 @@ platform, Verilator and Rumur (for `make model`).
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make power-ratios` | the power ratios and the static drop of the three workloads, from sign-off's power and IR checks run once a workload |
 | `make flat-timing`, `make netsim-top`, `make slvt-share` | the project's own checks (each has a target that plants its fault) |
-| `make picture` | the layout picture above |
+| `make picture` | the floorplan picture above |
 | `make ci` | what CI runs |
 | `.ci/run` | the CI entry point; it prints `N passed, N failed` |
 
