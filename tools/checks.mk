@@ -85,6 +85,18 @@ tile-clock-tree: $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_tree/rs_ti
 top-clock-tree: $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_tree/duckweed_rs_$(corner).txt)
 	cat $^
 
+# CELL CLASSES
+# Placed cells of the routed top by what they serve, for the run record.
+$(CHECK_DIR)/cell_classes/duckweed_rs.txt: $(call routed_db,duckweed_rs) flow/cell_classes.tcl
+	mkdir -p $(@D)
+	LEVEL_DB=$< $(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) flow/cell_classes.tcl > $(@:.txt=.log) 2>&1 \
+	  || (tail -5 $(@:.txt=.log); false)
+	sed -n '/^class /,$$p' $(@:.txt=.log) > $@
+
+.PHONY: cell-classes
+cell-classes: $(CHECK_DIR)/cell_classes/duckweed_rs.txt
+	cat $<
+
 # FAULTS
 # Each check is shown to fail on a damaged copy of its input.
 FAULT_DIR = $(CHECK_DIR)/faults
@@ -92,37 +104,37 @@ FAULT_DIR = $(CHECK_DIR)/faults
 tile-check-faults: slvt-share-fault clock-tree-fault tile-power-fault
 check-faults: tile-check-faults power-ratios-fault
 
-slvt-share-fault: scripts/slvt_share.py tests/faults/slvt_from_rvt.sh
+slvt-share-fault: scripts/slvt_share.py tests/cases/slvt_from_rvt.sh
 	mkdir -p $(FAULT_DIR)
 	cp $(TILE_NETLIST) $(FAULT_DIR)/rs_tile_slvt.v
-	tests/faults/slvt_from_rvt.sh $(FAULT_DIR)/rs_tile_slvt.v
+	tests/cases/slvt_from_rvt.sh $(FAULT_DIR)/rs_tile_slvt.v
 	! $(PYTHON) scripts/slvt_share.py $(FAULT_DIR)/rs_tile_slvt.v --top rs_tile > $(FAULT_DIR)/slvt_share.log 2>&1
 	grep '^FAIL SLVT share .* is above 35%' $(FAULT_DIR)/slvt_share.log
 	head -c 200000 $(TILE_NETLIST) > $(FAULT_DIR)/rs_tile_cut.v
 	! $(PYTHON) scripts/slvt_share.py $(FAULT_DIR)/rs_tile_cut.v --top rs_tile > $(FAULT_DIR)/slvt_cut.log 2>&1
 	grep '^FAIL unreadable netlist' $(FAULT_DIR)/slvt_cut.log
 
-clock-tree-fault: flow/report_clock_tree.tcl tests/faults/clock_tree_cut_db.sh
+clock-tree-fault: flow/report_clock_tree.tcl tests/cases/clock_tree_cut_db.sh
 	mkdir -p $(FAULT_DIR)
 	cp $(call routed_db,rs_tile) $(FAULT_DIR)/rs_tile_cut.odb
-	tests/faults/clock_tree_cut_db.sh $(FAULT_DIR)/rs_tile_cut.odb
+	tests/cases/clock_tree_cut_db.sh $(FAULT_DIR)/rs_tile_cut.odb
 	! CLOCK_CORNER=SS LEVEL_DB=$(FAULT_DIR)/rs_tile_cut.odb LEVEL_SDC=constraints/rs_tile.func.sdc \
 	  REPORT=$(FAULT_DIR)/clock_tree.txt FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) flow/report_clock_tree.tcl > $(FAULT_DIR)/clock_tree.log 2>&1
 	grep '^Error: report_clock_tree.tcl' $(FAULT_DIR)/clock_tree.log
 	rm $(FAULT_DIR)/rs_tile_cut.odb
 
-tile-power-fault: $(TILE_POWER_RUNS) scripts/power_ratios.py tests/faults/power_idle_figure_lost.sh
+tile-power-fault: $(TILE_POWER_RUNS) scripts/power_ratios.py tests/cases/power_idle_figure_lost.sh
 	for run in $(WORKLOADS); do mkdir -p $(FAULT_DIR)/lost/rs_tile-$$run; \
 	  cp $(CHECK_DIR)/power/rs_tile-$$run/report.json $(FAULT_DIR)/lost/rs_tile-$$run/; done
-	tests/faults/power_idle_figure_lost.sh $(FAULT_DIR)/lost/rs_tile-idle/report.json
+	tests/cases/power_idle_figure_lost.sh $(FAULT_DIR)/lost/rs_tile-idle/report.json
 	! $(PYTHON) scripts/power_ratios.py --tile-runs $(FAULT_DIR)/lost/rs_tile > $(FAULT_DIR)/power_lost.log 2>&1
 	grep '^FAIL rs_tile idle: no figure power_mw' $(FAULT_DIR)/power_lost.log
 
-power-ratios-fault: $(TILE_POWER_RUNS) $(TOP_POWER_RUNS) scripts/power_ratios.py tests/faults/power_idle_tiles_busy.sh
+power-ratios-fault: $(TILE_POWER_RUNS) $(TOP_POWER_RUNS) scripts/power_ratios.py tests/cases/power_idle_tiles_busy.sh
 	for level in rs_tile duckweed_rs; do for run in $(WORKLOADS); do mkdir -p $(FAULT_DIR)/busy/$$level-$$run; \
 	  cp $(CHECK_DIR)/power/$$level-$$run/report.json $(FAULT_DIR)/busy/$$level-$$run/; done; done
-	tests/faults/power_idle_tiles_busy.sh $(FAULT_DIR)/busy/rs_tile-idle/report.json \
+	tests/cases/power_idle_tiles_busy.sh $(FAULT_DIR)/busy/rs_tile-idle/report.json \
 	  $(FAULT_DIR)/busy/rs_tile-workload/report.json $(FAULT_DIR)/busy/duckweed_rs-idle/report.json
 	! $(PYTHON) scripts/power_ratios.py --tile-runs $(FAULT_DIR)/busy/rs_tile --top-runs $(FAULT_DIR)/busy/duckweed_rs \
 	  > $(FAULT_DIR)/power_busy.log 2>&1

@@ -59,7 +59,7 @@ flat-timing-fault:
 	! grep 'hold worst slack' $(FLAT_FAULT)/good/summary.txt
 	cp $(FLAT_TILE_NETLIST) $(FLAT_FAULT)/rs_tile.v
 	cp $(FLAT_TILE_SPEF) $(FLAT_FAULT)/rs_tile.spef
-	tests/faults/flat_hold_buffer_removed.sh $(FLAT_FAULT)/good/func/hold.rpt $(FLAT_FAULT)/rs_tile.v $(FLAT_FAULT)/rs_tile.spef
+	tests/cases/flat_hold_buffer_removed.sh $(FLAT_FAULT)/good/func/hold.rpt $(FLAT_FAULT)/rs_tile.v $(FLAT_FAULT)/rs_tile.spef
 	@! ( $(call flat_session,FF,rs_tile,$(FLAT_FAULT)/rs_tile.v,$(FLAT_FAULT)/rs_tile.spef,,$(FLAT_TILE_MODES),$(FLAT_FAULT)/bad) ) > $(FLAT_FAULT)/bad.out
 	! grep -E 'not read cleanly|lack parasitics|timer warned|no result' $(FLAT_FAULT)/bad.out
 	grep '^FAIL FF func: hold worst slack -' $(FLAT_FAULT)/bad/summary.txt

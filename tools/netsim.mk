@@ -86,23 +86,23 @@ netsim_missed = then echo "FAULT MISSED: $(1)"; false; fi
 
 netsim-faults-tile: $(NETSIM_TILE) $(NETSIM_SCAN) $(NETSIM_RESET)
 	mkdir -p $(NETSIM_FAULTS)
-	tests/faults/scan_chain_cut.sh $(NETSIM_TILE) $(NETSIM_FAULTS)/scan_cut.v
+	tests/cases/scan_chain_cut.sh $(NETSIM_TILE) $(NETSIM_FAULTS)/scan_cut.v
 	@if $(call netsim_scan,$(NETSIM_FAULTS)/scan-cut,rs_tile,,$(NETSIM_FAULTS)/scan_cut.v); \
 	  $(call netsim_missed,cut chain)
 	grep '^chain .*: FAIL, does not shift' $(NETSIM_FAULTS)/scan-cut/run.log
-	tests/faults/scan_chain_skip.sh $(NETSIM_TILE) $(NETSIM_FAULTS)/scan_skip.v
+	tests/cases/scan_chain_skip.sh $(NETSIM_TILE) $(NETSIM_FAULTS)/scan_skip.v
 	@if $(call netsim_scan,$(NETSIM_FAULTS)/scan-skip,rs_tile,,$(NETSIM_FAULTS)/scan_skip.v); \
 	  $(call netsim_missed,chain one flop short)
 	grep '^chain .*: FAIL, [0-9]* flops, expected' $(NETSIM_FAULTS)/scan-skip/run.log
-	tests/faults/scan_chain_swap.sh $(NETSIM_TILE) $(NETSIM_FAULTS)/scan_swap.v
+	tests/cases/scan_chain_swap.sh $(NETSIM_TILE) $(NETSIM_FAULTS)/scan_swap.v
 	@if $(call netsim_scan,$(NETSIM_FAULTS)/scan-swap,rs_tile,,$(NETSIM_FAULTS)/scan_swap.v); \
 	  $(call netsim_missed,crossed chains)
 	grep '^chain .*: FAIL, scan_out.* follows scan_in' $(NETSIM_FAULTS)/scan-swap/run.log
-	tests/faults/scan_flop_unswapped.sh $(NETSIM_TILE) $(NETSIM_FAULTS)/scan_unswapped.v
+	tests/cases/scan_flop_unswapped.sh $(NETSIM_TILE) $(NETSIM_FAULTS)/scan_unswapped.v
 	@if $(call netsim_scan,$(NETSIM_FAULTS)/scan-unswapped,rs_tile,,$(NETSIM_FAULTS)/scan_unswapped.v); \
 	  $(call netsim_missed,flop without scan)
 	grep '^SCAN PLAN FAIL: .* is a flop without scan' $(NETSIM_FAULTS)/scan-unswapped/plan.log
-	tests/faults/reset_flop_lost.sh $(NETSIM_TILE) $(NETSIM_FAULTS)/reset_lost.v
+	tests/cases/reset_flop_lost.sh $(NETSIM_TILE) $(NETSIM_FAULTS)/reset_lost.v
 	@if $(call netsim_reset,$(NETSIM_FAULTS)/reset-lost,,$(NETSIM_FAULTS)/reset_lost.v,); \
 	  $(call netsim_missed,flop without reset)
 	grep '^core cycle .*: issue_valid is' $(NETSIM_FAULTS)/reset-lost/run.log
@@ -110,11 +110,11 @@ netsim-faults-tile: $(NETSIM_TILE) $(NETSIM_SCAN) $(NETSIM_RESET)
 # The top's own chain is cut, and the slave's hresp flop loses its reset.
 netsim-faults-top: $(NETSIM_TOP) $(NETSIM_TILE) $(NETSIM_SCAN) $(NETSIM_RESET)
 	mkdir -p $(NETSIM_FAULTS)
-	tests/faults/scan_chain_cut.sh $(NETSIM_TOP) $(NETSIM_FAULTS)/top_scan_cut.v
+	tests/cases/scan_chain_cut.sh $(NETSIM_TOP) $(NETSIM_FAULTS)/top_scan_cut.v
 	@if $(call netsim_scan,$(NETSIM_FAULTS)/top-scan-cut,duckweed_rs,-DNETSIM_TOP,$(NETSIM_FAULTS)/top_scan_cut.v $(NETSIM_TILE)); \
 	  $(call netsim_missed,cut chain)
 	grep '^chain .*: FAIL, does not shift' $(NETSIM_FAULTS)/top-scan-cut/run.log
-	tests/faults/reset_flop_lost.sh $(NETSIM_TOP) $(NETSIM_FAULTS)/top_reset_lost.v 'u_ahb_slave.ahb_hresp$$'
+	tests/cases/reset_flop_lost.sh $(NETSIM_TOP) $(NETSIM_FAULTS)/top_reset_lost.v 'u_ahb_slave.ahb_hresp$$'
 	@if $(call netsim_reset,$(NETSIM_FAULTS)/top-reset-lost,-DNETSIM_TOP,$(NETSIM_FAULTS)/top_reset_lost.v $(NETSIM_TILE),); \
 	  $(call netsim_missed,flop without reset)
 	grep '^fabric cycle .*: ahb_hresp is' $(NETSIM_FAULTS)/top-reset-lost/run.log

@@ -79,7 +79,7 @@ $(eval $(call flow_input,duckweed_rs))
 # each stage removes its own results and those after it before it runs.
 define layout
 $(1)_RESULTS := $(call results,$(1))
-$(1)_HOOK_FILES := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl flow/scan_stitch.tcl \
+$(1)_HOOK_FILES := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl flow/scan_stitch.tcl flow/tree_repair.tcl \
   constraints/$(1).func.sdc $(if $(filter duckweed_rs,$(1)),$(TILE_VIEW_FILES) tools/top_repair.tcl)
 $(1)_HOOKS := $(BUILD_DIR)/$(1)/hooks.md5
 
