@@ -1312,9 +1312,42 @@ Libraries and corners
 ---------------------
 
 Setup is signed off at SS, 0.63 V, 100 C, and hold at SS and FF, with 5%
-OCV and extracted parasitics. RVT is the base flavour for flops, clock cells
-and ties. LVT and SLVT are allowed for repair, and SLVT stays at most 35% of
-cells. Port drivers are ``BUFx4_ASAP7_75t_R`` and port loads 5 fF.
+OCV and extracted parasitics. RVT is the base flavour for flops and ties.
+LVT and SLVT are allowed for repair, and SLVT stays at most 35% of cells.
+Port drivers are ``BUFx4_ASAP7_75t_R`` and port loads 5 fF.
+
+Clock trees of both levels are built from SLVT buffers (``BUFx4`` to
+``BUFx16f``), and the gates stay RVT ``ICGx1``. The grant broadcasts run
+from a register in one tile to the select logic of every other tile in one
+cycle, so the launch and capture clocks share only the trunk down to the
+spine centre. OCV counts 10% of the latency below that point against the
+path, and the same buffers in RVT are about 1.5 times slower at SS, which
+would add some 20 ps of derate to every broadcast path. The clock cells are
+few, so the leakage price is small. Measured in run 07 (SS, extracted):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - level
+     - insertion (ps)
+     - skew (ps)
+     - clock power at TT, full load (mW)
+   * - ``rs_tile``
+     - 218
+     - 17.0
+     - 1.03
+   * - ``duckweed_rs``, top registers
+     - 443 to 475
+     - 33.6
+     - 2.46
+   * - ``duckweed_rs``, tile clock pins
+     - 226 to 239
+     - 13.3 spread
+     -
+
+The top's figure for clock power leaves out the tiles, whose trees count in
+their own 1.03 mW each.
 
 Verification
 ------------
