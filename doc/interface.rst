@@ -703,6 +703,14 @@ A core reset alone leaves the fabric domain running. From the cycle after
 the reset is seen there, every AHB transfer, including one in progress,
 ends with an ERROR response, until the core domain has left reset.
 
+The fabric side sees the release a fixed number of ``fabric_clk`` edges
+later. Number from 1 the rising edges of ``fabric_clk`` at which
+``core_rst_n`` is high again. A transfer whose address phase is sampled on
+edges 1 to 4 ends with ERROR, and one sampled on edge 5 or later is served.
+Edge 5 comes more than 10 ns after the release, well after the core
+registers leave reset in cycle 4. A release that falls within the setup and
+hold window of a rising edge may be counted from the next edge.
+
 Fabric reset
 ~~~~~~~~~~~~
 

@@ -123,7 +123,10 @@ module duckweed_rs_tb;
 
   // CLOCKS
   // Half periods are rounded to whole picoseconds, so that every simulator places the edges alike. The fabric
-  // clock starts at an odd offset so that its edges do not line up with the core clock.
+  // clock starts at an odd offset so that its edges seldom meet those of the core clock.
+  localparam real FABRIC_START_NS = 0.731;
+  localparam real FABRIC_HALF_NS = 1.25;
+
   real core_period_ns;
   real core_half_ns;
 
@@ -137,9 +140,26 @@ module duckweed_rs_tb;
 
   initial begin
     fabric_clk = 1'b0;
-    #(0.731);
-    forever #(1.25) fabric_clk = ~fabric_clk;
+    #(FABRIC_START_NS);
+    forever #(FABRIC_HALF_NS) fabric_clk = ~fabric_clk;
   end
+
+  // rising fabric edges with core_rst_n high since its last release
+  int core_high_edges;
+
+  always @(posedge fabric_clk) begin
+    if (core_rst_n !== 1'b1) core_high_edges <= 0;
+    else if (core_high_edges < 1000) core_high_edges <= core_high_edges + 1;
+  end
+
+  // The edge count after a release is defined only when core_rst_n does not change within a flop's setup and hold
+  // window of a rising fabric edge. Directed releases wait for a falling core edge at least 0.2 ns from one.
+  function automatic bit release_clear_of_fabric();
+    real phase;
+    phase = $realtime + 2.0 * core_half_ns - FABRIC_START_NS;
+    phase = phase - 2.0 * FABRIC_HALF_NS * $floor(phase / (2.0 * FABRIC_HALF_NS));
+    return phase > 0.2 && phase < 2.0 * FABRIC_HALF_NS - 0.2;
+  endfunction
 
   // RUN CONTROL
   string            test_name;
@@ -262,6 +282,7 @@ module duckweed_rs_tb;
   bit        error_first;
   bit        bus_checks_on;
   int        ahb_transfers;
+  int        request_edge;    // 0, or the fabric edge after a core reset release that takes the address phase
 
   task automatic finish_transfer();
     fabric_reset_at_wait = 0;
@@ -345,8 +366,14 @@ module duckweed_rs_tb;
     end
 
     // next address phase
-    if (master_state == MASTER_IDLE && ahb_request && fabric_rst_n === 1'b1 && !reset_sampled) begin
+    if (ahb_request && request_edge > 0 && core_rst_n === 1'b1 && core_high_edges >= request_edge) begin
+      env.fail($sformatf("bench: transfer missed fabric edge %0d after the core reset", request_edge));
+      request_edge = 0;
+    end
+    if (master_state == MASTER_IDLE && ahb_request && fabric_rst_n === 1'b1 && !reset_sampled
+        && (request_edge == 0 || (core_rst_n === 1'b1 && core_high_edges == request_edge - 1))) begin
       ahb_request = 1'b0;
+      request_edge = 0;
       ahb_transfers++;
       result_error = 1'b0;
       result_data = '0;
@@ -381,6 +408,7 @@ module duckweed_rs_tb;
     master_state = MASTER_IDLE;
     bus_checks_on = 1'b0;
     ahb_transfers = 0;
+    request_edge = 0;
     forever begin
       @(negedge fabric_clk);
       fabric_edge();
@@ -550,10 +578,12 @@ module duckweed_rs_tb;
     ticks(STEADY_CYCLES);
     env.window_open = 1'b0;
     $display("FIGURE window_end_ns %0.1f", $realtime);
+    env.report_window();
     rate = real'(env.issued_in_window) / (8.0 * real'(env.window_cycles));
     if (env.dispatched_in_window != 8 * env.window_cycles) begin
       env.fail($sformatf("workload dispatched %0d micro-ops in %0d cycles", env.dispatched_in_window, env.window_cycles));
     end
+    if (env.unused_in_window.sum() != 0) env.fail("workload left credits unused, so its queues were not full");
 
     // load chains across tiles and inside one tile
     env.auto_dispatch = 1'b0;
@@ -619,8 +649,15 @@ module duckweed_rs_tb;
     env.noise_stq_percent = 30;
     start_run();
     $display("FIGURE window_start_ns %0.1f", $realtime);
+    env.window_open = 1'b1;
     ticks(QUIET_CYCLES);
+    env.window_open = 1'b0;
     $display("FIGURE window_end_ns %0.1f", $realtime);
+    env.report_window();
+    if (env.dispatched_in_window != 0 || env.issued_in_window != 0 || env.occupied_in_window.sum() != 0) begin
+      env.fail($sformatf("idle window dispatched %0d and issued %0d micro-ops", env.dispatched_in_window,
+                         env.issued_in_window));
+    end
     empty_block_wakes();
     finish_run();
   endtask
@@ -650,6 +687,12 @@ module duckweed_rs_tb;
     ticks(QUIET_CYCLES);
     env.window_open = 1'b0;
     $display("FIGURE window_end_ns %0.1f", $realtime);
+    env.report_window();
+    for (int queue = 0; queue < 8; queue++) begin
+      if (queue % 4 != 0 && env.occupied_in_window[queue] != 0) begin
+        env.fail($sformatf("queue %0d held entries in the partial window", queue));
+      end
+    end
     if (env.issued_in_window != 2 * env.window_cycles || env.dispatched_in_window != 2 * env.window_cycles) begin
       env.fail($sformatf("partial load dispatched %0d and issued %0d micro-ops in %0d cycles on two pipes",
                          env.dispatched_in_window, env.issued_in_window, env.window_cycles));
@@ -1310,14 +1353,45 @@ module duckweed_rs_tb;
     end while (result_error && !env.failed);
   endtask
 
+  // every counter enabled in mid-traffic, with a flush among its events, ahead of the next reset
+  task automatic count_in_traffic();
+    reg_write(ADDRESS_COUNT_EN, 32'hFFFF);
+    ticks(100);
+    env.put_flush(env.next_age);
+    tick();
+    ticks(49);
+  endtask
+
+  // A transfer on fabric edge 4 after the release still meets the core in reset, and one on edge 5 is the first that
+  // is served.
+  task automatic first_edge_after_core_reset(int number);
+    int release_cycle;
+    env.core_reset_hold = 1'b1;
+    ticks(8);
+    while (!release_clear_of_fabric()) tick();
+    env.core_reset_hold = 1'b0;
+    release_cycle = env.core_cycle + 1;
+    request_edge = number;
+    ahb_post(1'b0, 12'h024, '0);
+    ahb_wait();
+    if (number <= 4 && !result_error) begin
+      env.fail($sformatf("AHB: transfer on fabric edge %0d after a core reset was not answered ERROR", number));
+    end
+    if (number > 4) begin
+      check_okay($sformatf("read on fabric edge %0d after a core reset", number));
+      if (!result_error && !result_abandoned) env.check_register(12'h024, result_data, result_start, result_end);
+    end
+    read_after_core_reset(ADDRESS_COUNT_EN, release_cycle);
+    read_all_counters();
+  endtask
+
   task automatic run_reset_core();
     int release_cycle;
     env.quiet_profile();
     env.attempt_always = 1'b1;
     start_run();
     env.traffic_profile();
-    reg_write(ADDRESS_COUNT_EN, 32'h00FF);
-    ticks(150);
+    count_in_traffic();
 
     // one-cycle reset; access, dispatch attempt and fill beat in the first cycle after
     env.core_reset_hold = 1'b1;
@@ -1328,8 +1402,8 @@ module duckweed_rs_tb;
     env.fill_force = 1'b1;
     read_after_core_reset(ADDRESS_COUNT_EN, release_cycle);
     read_after_core_reset(12'h03C, release_cycle);
-    reg_write(ADDRESS_COUNT_EN, 32'h00FF);
-    ticks(150);
+    read_all_counters();
+    count_in_traffic();
 
     // reset during a write; beats cross during the reset; dispatch attempts until the start-up env.credits
     ahb_post(1'b1, ADDRESS_COUNT_EN, 32'hFFFF);
@@ -1350,8 +1424,8 @@ module duckweed_rs_tb;
     ahb_wait();
     if (result_abandoned) env.fail("AHB: write abandoned by a core reset");
     read_after_core_reset(ADDRESS_COUNT_EN, release_cycle);
-    reg_write(ADDRESS_COUNT_EN, 32'h00FF);
-    ticks(150);
+    read_all_counters();
+    count_in_traffic();
 
     // one-cycle reset during a write
     ahb_post(1'b1, ADDRESS_COUNT_EN, 32'hFFFF);
@@ -1363,8 +1437,14 @@ module duckweed_rs_tb;
     ahb_wait();
     if (result_abandoned) env.fail("AHB: write abandoned by a core reset");
     read_after_core_reset(ADDRESS_COUNT_EN, release_cycle);
-    reg_write(ADDRESS_COUNT_EN, 32'h00FF);
-    ticks(150);
+    read_all_counters();
+    count_in_traffic();
+
+    // the last fabric edge that answers ERROR after a release, then the first that is served
+    first_edge_after_core_reset(4);
+    count_in_traffic();
+    first_edge_after_core_reset(5);
+    count_in_traffic();
 
     // long reset with a transfer started inside it; the fill bus held low as the load-store unit does
     env.fill_hold_low = 1'b1;
@@ -1381,6 +1461,7 @@ module duckweed_rs_tb;
     ahb_wait();
     if (!result_error) env.fail("AHB: transfer during a core reset was not answered ERROR");
     read_after_core_reset(12'h03C, release_cycle);
+    read_all_counters();
     reg_write(ADDRESS_COUNT_EN, 32'hFFFF);
     ticks(150);
     read_all_counters();

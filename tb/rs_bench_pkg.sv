@@ -1277,6 +1277,8 @@ package rs_bench_pkg;
     int        dispatched_in_window;
     bit        window_open;
     int        window_cycles;
+    longint    occupied_in_window [8];   // valid entries of each queue, summed over the window
+    longint    unused_in_window [8];     // credits that rename held but did not use, summed over the window
     design_outputs_t last_out;
 
     function void compare_field(string name, int pipe, logic [63:0] got, bit [63:0] want);
@@ -1389,7 +1391,10 @@ package rs_bench_pkg;
           end
         end
       end
-      if (window_open) window_cycles++;
+      if (window_open) begin
+        window_cycles++;
+        for (int tile = 0; tile < 8; tile++) occupied_in_window[tile] += longint'(model.occupancy(tile));
+      end
     endfunction
 
     function void maybe_release(bit [9:0] age);
@@ -1521,6 +1526,9 @@ package rs_bench_pkg;
         directed_flush = 1'b0;
       end else if (auto_dispatch) begin
         build_auto();
+      end
+      if (window_open) begin
+        for (int queue = 0; queue < 8; queue++) unused_in_window[queue] += longint'(credits[queue]);
       end
       if (!credit_same_cycle) accept_credits();
       for (int queue = 0; queue < 8; queue++) per_queue[queue] = 0;
@@ -1962,6 +1970,23 @@ package rs_bench_pkg;
       if (model.seen[what] == 0) fail($sformatf("bench: the run never reached the case '%s'", name));
     endfunction
 
+    // per-cycle means over the power window, in one line for scripts
+    function void report_window();
+      string occupancy;
+      string unused;
+      real   cycles;
+      cycles = window_cycles > 0 ? real'(window_cycles) : 1.0;
+      occupancy = "";
+      unused = "";
+      for (int queue = 0; queue < 8; queue++) begin
+        occupancy = {occupancy, queue == 0 ? "" : ",", $sformatf("%0.2f", real'(occupied_in_window[queue]) / cycles)};
+        unused = {unused, queue == 0 ? "" : ",", $sformatf("%0.2f", real'(unused_in_window[queue]) / cycles)};
+      end
+      $display("WINDOW cycles=%0d depth=%0d dispatch_per_cycle=%0.3f issue_per_cycle=%0.3f occupancy=%s unused_credits=%s",
+               window_cycles, depth, real'(dispatched_in_window) / cycles, real'(issued_in_window) / cycles, occupancy,
+               unused);
+    endfunction
+
     function bit settled();
       return model.empty() && rob_count == 0 && wake_queue.size() == 0 && resolve_queue.size() == 0
              && pipe_ops.size() == 0 && retire_queue.size() == 0 && !directed_pending;
@@ -2036,6 +2061,10 @@ package rs_bench_pkg;
       issued_in_window = 0;
       dispatched_in_window = 0;
       window_cycles = 0;
+      for (int tile = 0; tile < 8; tile++) begin
+        occupied_in_window[tile] = 0;
+        unused_in_window[tile] = 0;
+      end
       status_clear_pending = '0;
       status_history.push_back('0);
       for (int n = 0; n < 16; n++) begin
