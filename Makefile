@@ -24,9 +24,9 @@ bench_plusargs = $(if $(filter random1,$(1)),+test=random +seed=1,$(if $(filter 
 RTL_FILES := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('designs/duckweed_rs.json'))['files']))")
 BENCH_FILES := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('designs/duckweed_rs.json'))['bench']['files']))")
 
-$(SIM_DIR)/obj/Vduckweed_rs_tb: $(RTL_FILES) $(BENCH_FILES) tb/cells/ICGx1_ASAP7_75t_R.sv
+$(SIM_DIR)/obj/Vduckweed_rs_tb: $(RTL_FILES) $(BENCH_FILES) tb/duckweed_rs_ports.svh tb/cells/ICGx1_ASAP7_75t_R.sv
 	mkdir -p $(SIM_DIR)
-	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module duckweed_rs_tb \
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module duckweed_rs_tb -Itb \
 	  --timescale 1ns/1ps -Mdir $(SIM_DIR)/obj tb/cells/ICGx1_ASAP7_75t_R.sv $(RTL_FILES) $(BENCH_FILES) \
 	  > $(SIM_DIR)/build.log 2>&1 || (tail -30 $(SIM_DIR)/build.log; false)
 
@@ -80,11 +80,13 @@ signoff-layout: tile-gds tile-views top-eco $(TOP_BUMPS)
 SIGNOFF_STEPS := signoff-tile signoff-top netsim-tile netsim-top netsim-faults-tile netsim-faults-top flat-timing flat-timing-fault \
   power-ratios slvt-share tile-clock-tree top-clock-tree check-faults
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a release run.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-tile signoff-top
 signoff-tile:
-	$(SIGNOFF) run signoff/rs_tile.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rs_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff-top:
-	$(SIGNOFF) run signoff/duckweed_rs.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/duckweed_rs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff: signoff-layout
 	@failed=""; \

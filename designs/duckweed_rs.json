@@ -55,7 +55,7 @@
       "tb/rs_bench_pkg.sv",
       "tb/duckweed_rs_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "plusargs": [

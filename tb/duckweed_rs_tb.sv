@@ -2,62 +2,7 @@ module duckweed_rs_tb;
   import rs_bench_pkg::*;
 
   // DESIGN PORTS
-  logic         core_clk;
-  logic         core_rst_n;
-  logic         fabric_clk;
-  logic         fabric_rst_n;
-  logic         scan_en;
-  logic         test_mode;
-  logic [19:0]  scan_in;
-  logic [19:0]  scan_out;
-  logic [7:0]   disp_valid;
-  logic [23:0]  disp_queue;
-  logic [319:0] disp_uop;
-  logic [7:0]   disp_load;
-  logic [7:0]   disp_store;
-  logic [7:0]   disp_dest_valid;
-  logic [63:0]  disp_dest_tag;
-  logic [63:0]  disp_src1_tag;
-  logic [63:0]  disp_src2_tag;
-  logic [7:0]   disp_src1_ready;
-  logic [7:0]   disp_src2_ready;
-  logic [7:0]   disp_barrier;
-  logic [55:0]  disp_sptr;
-  logic         disp_flush;
-  logic [9:0]   disp_flush_age;
-  logic [47:0]  credit_count;
-  logic [7:0]   wake_valid;
-  logic [63:0]  wake_tag;
-  logic [7:0]   cancel_pipe;
-  logic [3:0]   stq_resolve_valid;
-  logic [27:0]  stq_resolve_ptr;
-  logic [1:0]   stq_retire_valid;
-  logic [13:0]  stq_retire_ptr;
-  logic         fill_in_valid;
-  logic [551:0] fill_in_data;
-  logic         fill_out_valid;
-  logic [551:0] fill_out_data;
-  logic [7:0]   issue_valid;
-  logic [319:0] issue_uop;
-  logic [7:0]   issue_load;
-  logic [7:0]   issue_store;
-  logic [7:0]   issue_dest_valid;
-  logic [63:0]  issue_dest_tag;
-  logic [63:0]  issue_src1_tag;
-  logic [63:0]  issue_src2_tag;
-  logic [55:0]  issue_sptr;
-  logic [79:0]  issue_age;
-  logic [255:0] issue_mask;
-  logic         ahb_hsel;
-  logic [11:0]  ahb_haddr;
-  logic [1:0]   ahb_htrans;
-  logic         ahb_hwrite;
-  logic [2:0]   ahb_hsize;
-  logic [31:0]  ahb_hwdata;
-  logic         ahb_hready;
-  logic         ahb_hreadyout;
-  logic         ahb_hresp;
-  logic [31:0]  ahb_hrdata;
+  `include "duckweed_rs_ports.svh"
 
   duckweed_rs dut (
     .core_clk         (core_clk),
