@@ -251,7 +251,7 @@ $(BUILD_DIR)/$(1)/eco/7_eco.odb: $(BUILD_DIR)/$(1)/eco/routed.odb $(BUILD_DIR)/s
 	SCAN_ENABLE_FREE=1 FLOW_HOME=$(FLOW_HOME) ECO_DIR=$$(@D) LEVEL_DB=$$< LEVEL_SDC=constraints/$(1).func.sdc \
 	  ECO_SPEF_SS=$$(@D)/routed.spef ECO_SPEF_FF=$$(@D)/routed.spef \
 	  ECO_BLOCK_LIBS_SS='$(2)' ECO_BLOCK_LIBS_FF='$(3)' ECO_TOP_LAYER=$(4) \
-	  ECO_DONT_USE='$(ORFS_DONT_USE)' ECO_FILL_CELLS='$(ECO_FILL)' ECO_SETUP_MARGIN=0 ECO_SLEW_CELL=BUFx12f_ASAP7_75t_SL $(5) \
+	  ECO_DONT_USE='$(ORFS_DONT_USE)' ECO_FILL_CELLS='$(ECO_FILL)' ECO_SETUP_MARGIN=0 ECO_SLEW_CELL=BUFx12f_ASAP7_75t_SL \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eco.tcl > $$(@D).log 2>&1 || (tail -20 $$(@D).log; false)
 	grep -A3 -E '^(before|after) the ECO' $$(@D).log
 $(BUILD_DIR)/$(1)/eco/final.stamp: $(BUILD_DIR)/$(1)/eco/7_eco.odb
@@ -264,9 +264,7 @@ $(BUILD_DIR)/$(1)/eco/final.stamp: $(BUILD_DIR)/$(1)/eco/7_eco.odb
 	touch $$@
 endef
 $(eval $(call eco,rs_tile,,,M5))
-# The top's ECO times the tiles' inputs with the layout flow's margin too.
-TOP_TILE_CHECK_MARGIN := $(shell sed -n 's/^export TILE_CHECK_MARGIN = //p' flow/duckweed_rs/config.mk)
-$(eval $(call eco,duckweed_rs,$(abspath $(TILE_VIEWS))/rs_tile_ss.lib,$(abspath $(TILE_VIEWS))/rs_tile_ff.lib,M7,TILE_CHECK_MARGIN=$(TOP_TILE_CHECK_MARGIN)))
+$(eval $(call eco,duckweed_rs,$(abspath $(TILE_VIEWS))/rs_tile_ss.lib,$(abspath $(TILE_VIEWS))/rs_tile_ff.lib,M7))
 
 .PHONY: tile-eco top-eco
 tile-eco: $(BUILD_DIR)/rs_tile/eco/final.stamp
