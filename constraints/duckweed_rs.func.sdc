@@ -8,17 +8,6 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# TILE CHECKS IN THE LAYOUT FLOW
-# A tile's timing view gives each input a setup check from its extracted
-# inner paths, but no OCV on them, so timed flat the paths into a tile lose
-# 5% of the tile's inner data and clock paths together: 38 ps on the dispatch
-# paths of layout H, whose longest inner paths reach 590 ps of data behind
-# 218 ps of clock. The layout flow sets TILE_CHECK_MARGIN and asks that much
-# more at the tiles' clock pins. Sign-off leaves it out.
-if {[info exists ::env(TILE_CHECK_MARGIN)]} {
-  set_clock_uncertainty -setup [expr {32 + $::env(TILE_CHECK_MARGIN)}] [get_pins u_tile*/core_clk]
-}
-
 # TEST CONTROLS
 # Scan is off in this mode. The layout flow sets SCAN_ENABLE_FREE to leave
 # both controls free, so that shift paths and clock-gate test enables get

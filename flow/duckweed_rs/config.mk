@@ -60,11 +60,6 @@ export TREE_SDC_FILE = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5
 
-# The tiles' views carry no OCV inside the tile, and flat timing read 38 ps
-# less setup slack than sign-off into the tiles, 27 ps less than this flow's
-# own timer. The SDC asks this much more at the tiles' clock pins.
-export TILE_CHECK_MARGIN = 35
-
 # ROUTING
 # The global route leaves about a hundred gcell edges over their adjusted
 # capacity, all of them with free tracks, most at the tiles' pin edges where
