@@ -107,17 +107,12 @@ picture: $(BUILD_DIR)/duckweed_rs/eco/final.stamp $(TILE_VIEWS)/rs_tile.lef scri
 	  $(TILE_VIEWS)/rs_tile.lef runs/duckweed_rs_floorplan.png --width 600
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level.
-VIEWS_DIR := $(BUILD_DIR)/views
+# GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level,
+# written once the release layouts stand. make views-check then times them
+# against sign-off's figures.
+include tools/views.mk
 views: signoff-layout
-	mkdir -p $(VIEWS_DIR)/rs_tile $(VIEWS_DIR)/duckweed_rs
-	cp $(BUILD_DIR)/rs_tile/final/rs_tile.gds $(BUILD_DIR)/rs_tile/final/rs_tile.v $(TILE_VIEW_FILES) \
-	  $(rs_tile_RESULTS)/6_final.spef $(VIEWS_DIR)/rs_tile/
-	cp constraints/rs_tile.func.sdc constraints/rs_tile.shift.sdc $(VIEWS_DIR)/rs_tile/
-	cp $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.gds $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.v \
-	  $(duckweed_rs_RESULTS)/6_final.spef $(VIEWS_DIR)/duckweed_rs/
-	cp constraints/duckweed_rs.func.sdc constraints/duckweed_rs.shift.sdc $(VIEWS_DIR)/duckweed_rs/
-	ls -l $(VIEWS_DIR)/*
+	$(MAKE) --no-print-directory view-files
 
 clean:
 	rm -rf $(BUILD_DIR)/*

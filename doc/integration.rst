@@ -381,29 +381,123 @@ or fault coverage are delivered, since the flow has no pattern generation.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of both levels, ``rs_tile`` and
-``duckweed_rs``, from the routed databases and writes them under
-``build/views/``.
+``make views`` writes the hand-off views of both levels from their routed
+databases into ``build/views/rs_tile/`` and ``build/views/duckweed_rs/``.
+Every file is named after its level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 14 28 58
 
    * - view
+     - files
      - content
    * - GDS
-     - merged layout of each level
+     - ``LEVEL.gds``
+     - merged layout
    * - LEF
-     - abstract with pins, obstructions and supply pins
+     - ``LEVEL.lef``
+     - abstract. Every layer in use is closed inside the block, and shapes
+       within 1 um of its edge are kept as drawn so that the pins can be
+       reached. The tile's supply pins are its M6 straps. The top's are the
+       M8 and M9 straps that the bumps feed, and the rest of M8 and M9 is
+       blocked, 1 um clear of every strap, so that the chip's grid can only
+       continue the straps there.
    * - Liberty
-     - timing model of the routed tile at SS, TT and FF, each written alone
-       and with the tile's clock tree in its arcs (181 to 208 ps at SS)
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing model of the routed level, one corner a session, with
+       extracted parasitics and propagated clocks, from the functional SDC
+       without drivers, derates and uncertainty. The arcs hold the level's
+       clock tree, 181 to 208 ps in the tile and 396 to 467 ps in the top
+       at SS (Run 07, layout F). The top's model reads the handed SPEF and
+       holds its tiles through the tile's model of the same corner, as
+       sign-off times the top.
    * - netlist
+     - ``LEVEL.v``
      - routed gate-level Verilog with scan
    * - SPEF
-     - extracted parasitics
+     - ``LEVEL.spef``
+     - parasitics extracted by OpenROAD from the routed DEF with the kit's
+       rules and via resistances, as sign-off extracts them
    * - SDC
-     - constraints of the functional and shift modes
+     - ``LEVEL_CORNER.MODE.sdc``
+     - constraints of the functional and shift modes at SS, TT and FF,
+       which read without the sign-off tool
+
+The tile's Liberty was written from the layout flow's own extraction,
+which reads about 9% more wire capacitance than the handed SPEF, and the
+top was laid out and signed off against it. Timed flat from both levels'
+netlists and handed SPEFs, the ``issue_`` outputs, which come from tile
+registers, therefore differ from the top's Liberty by up to 12 ps at SS
+and 6 ps at FF, the scan ports of the tile chains by up to 9 ps at SS, and
+every other port by less than 1 ps (Run 07, layout F).
+
+Port references
+~~~~~~~~~~~~~~~
+
+The project's SDCs count each port budget from the mean clock arrival at
+the level's registers, through a helper of the sign-off tool that gives
+every port delay the register nearest that mean as its reference pin. The
+mean is taken over the level's own rising-edge registers, midway between
+early and late arrival, without clock gates and, at the top, without the
+tiles. A delay counts from the clock's late arrival at that register for
+``-max`` and its early arrival for ``-min``, with the 5% derates. The
+hand-off SDCs carry these arrivals as numbers, added to the input budgets
+and taken off the output budgets, so that every delay counts from the
+clock's edge at the block's clock port. Each corner has its own file,
+since the arrivals differ, and each file names its register and arrivals.
+At SS the top's ``core_clk`` budgets count from
+``u_wake_ports.g_lane[4].tag_q[2]``, reached between 427.7 and 489.0 ps,
+and the tile's from ``issue_src2_tag[3]``, between 200.0 and 236.8 ps
+(Run 07, layout F).
+
+Agreement
+~~~~~~~~~
+
+``make views-check`` times each level in OpenROAD from its own folder
+alone, the top with the tile's Liberty, and holds the worst setup at SS
+and hold at FF of each mode to sign-off's within 2 ps. It also times the
+top's Liberty in place of its netlist against flat timing of both levels'
+netlists, with the parasitics that the Liberty views were written from,
+and holds the setup and hold slack of every port to within 5 ps. Both
+modes agree exactly with sign-off on Run 07, layout F.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - level
+     - setup at SS, views (ps)
+     - sign-off (ps)
+     - hold at FF, views (ps)
+     - sign-off (ps)
+   * - ``rs_tile``
+     - 4.9
+     - 4.9
+     - 6.7
+     - 6.7
+   * - ``duckweed_rs``
+     - 18.8
+     - 18.8
+     - 7.0
+     - 7.0
+
+The top's Liberty is within 3.7 ps of flat timing at every port at SS and
+within 3.0 ps at FF, the largest differences on ``issue_`` outputs, whose
+arcs pass through the tile's model.
+
+Two cases need care when the block is timed from its views:
+
+* The core reset's path into the fabric domain's reset synchronizer is
+  bounded in the SDC by ``set_max_delay -ignore_clock_latency``. The
+  Liberty's arcs hold the fabric tree's latency, so timed from the Liberty
+  that path shows about 70 ps more slack than in the block. It is closed
+  inside the block (18.8 ps at SS, sign-off).
+* In OpenSTA the kit's clock gates pass no clock while their test enable is
+  held at 1, which leaves every gated register untimed in shift mode.
+  Shift-mode timing of the netlists there needs a copy of the sequential
+  libraries without the condition on the gates' clock arcs, as
+  ``make views-check`` reads.
 
 Power and static IR results for the full-load, idle and partial-load
 workloads come from ``make power-ratios``, which prints them per level.
