@@ -24,7 +24,7 @@ straps, and M8 and M9 carry only the top's supply grid.
 Every signal pin sits on the die edge, at least two tracks of its layer
 from the next.
 The counts and layers below are those of the routed top after its ECO
-(Run 07, layout F). Coordinates are from the die's south-west corner.
+(Run 08, layout H; the same as on F). Coordinates are from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -408,8 +408,8 @@ Every file is named after its level.
      - timing model of the routed level, one corner a session, with
        extracted parasitics and propagated clocks, from the functional SDC
        without drivers, derates and uncertainty. The arcs hold the level's
-       clock tree, 181 to 208 ps in the tile and 396 to 467 ps in the top
-       at SS (Run 07, layout F). The top's model reads the handed SPEF and
+       clock tree, 221 to 235 ps in the tile and 422 to 459 ps at the top's
+       registers at SS (Run 08, layout H). The top's model reads the handed SPEF and
        holds its tiles through the tile's model of the same corner, as
        sign-off times the top.
    * - netlist
@@ -430,7 +430,8 @@ top was laid out and signed off against it. Timed flat from both levels'
 netlists and handed SPEFs, the ``issue_`` outputs, which come from tile
 registers, therefore differ from the top's Liberty by up to 12 ps at SS
 and 6 ps at FF, the scan ports of the tile chains by up to 9 ps at SS, and
-every other port by less than 1 ps (Run 07, layout F).
+every other port by less than 1 ps (Run 07, layout F; on layout H the
+top's Liberty lies within 3.8 ps of flat timing at every port).
 
 Port references
 ~~~~~~~~~~~~~~~
@@ -447,9 +448,9 @@ and taken off the output budgets, so that every delay counts from the
 clock's edge at the block's clock port. Each corner has its own file,
 since the arrivals differ, and each file names its register and arrivals.
 At SS the top's ``core_clk`` budgets count from
-``u_wake_ports.g_lane[4].tag_q[2]``, reached between 427.7 and 489.0 ps,
-and the tile's from ``issue_src2_tag[3]``, between 200.0 and 236.8 ps
-(Run 07, layout F).
+``u_fill_bus.g_group[7].west_q[34]``, reached between 403.0 and 461.0 ps
+(Run 08, layout H), and the tile's from ``issue_src2_tag[3]``, between
+200.0 and 236.8 ps.
 
 Agreement
 ~~~~~~~~~
@@ -460,7 +461,8 @@ and hold at FF of each mode to sign-off's within 2 ps. It also times the
 top's Liberty in place of its netlist against flat timing of both levels'
 netlists, with the parasitics that the Liberty views were written from,
 and holds the setup and hold slack of every port to within 5 ps. Both
-modes agree exactly with sign-off on Run 07, layout F.
+modes agree exactly with sign-off on Run 08, layout H, from the
+clean-checkout build.
 
 .. list-table::
    :header-rows: 1
@@ -477,14 +479,14 @@ modes agree exactly with sign-off on Run 07, layout F.
      - 6.7
      - 6.7
    * - ``duckweed_rs``
-     - 18.8
-     - 18.8
-     - 7.0
-     - 7.0
+     - 4.1
+     - 4.1
+     - 6.2
+     - 6.2
 
-The top's Liberty is within 3.7 ps of flat timing at every port at SS and
-within 3.0 ps at FF, the largest differences on ``issue_`` outputs, whose
-arcs pass through the tile's model.
+The top's Liberty is within 3.8 ps of flat timing at every port at SS and
+within 2.4 ps at FF (Run 08, layout H), the largest differences on
+``issue_`` outputs, whose arcs pass through the tile's model.
 
 Two cases need care when the block is timed from its views:
 
@@ -492,92 +494,183 @@ Two cases need care when the block is timed from its views:
   bounded in the SDC by ``set_max_delay -ignore_clock_latency``. The
   Liberty's arcs hold the fabric tree's latency, so timed from the Liberty
   that path shows about 70 ps more slack than in the block. It is closed
-  inside the block (18.8 ps at SS, sign-off).
+  inside the block (81 ps at SS in sign-off, Run 08).
 * In OpenSTA the kit's clock gates pass no clock while their test enable is
   held at 1, which leaves every gated register untimed in shift mode.
   Shift-mode timing of the netlists there needs a copy of the sequential
   libraries without the condition on the gates' clock arcs, as
   ``make views-check`` reads.
 
-Power and static IR results for the full-load, idle and partial-load
-workloads come from ``make power-ratios``, which prints them per level.
-At TT the block takes 78.4 mW at full load, 7.5 mW idle and 24.2 mW with
-two tiles loaded (Run 07).
-
 Power
 -----
 
 Power comes from sign-off's power check at TT, one run for each of the
-testbench's three workloads, over each run's steady window. The activity
-comes from a run without cell delays, so glitch power is left out. The top
-counts each tile at the tile's own figure for the same workload, and in
-the partial run the six empty tiles at the idle figure. The figures below
-are those of the tile (Run 07) and of the routed top after its ECO
-(Run 07, layout F). The block's figures rest on the tile's own run rather
-than on the tiles' activity inside the top, so they are estimates.
+testbench's three workloads, over each run's steady window of 1,500
+cycles. The activity comes from a run without cell delays, so glitch power
+is left out. The top counts each tile at the tile's own figure for the
+same workload, and in the partial run the six empty tiles at the idle
+figure. The block's figures rest on the tile's own run rather than on the
+tiles' activity inside the top, so they are estimates. All figures are
+from the clean-checkout ``make signoff`` of Run 08 (layout H, commit
+0835751).
+
+The testbench prints what each workload did over its window. Full load is
+eight dispatches and eight issues a cycle with every credit used in the
+cycle after it returns. A queue then holds 12 of its 16 entries, since a
+freed entry takes four cycles to come back (credit out, rename, dispatch
+register, write), which is as full as a queue can be while it issues every
+cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 16 16 16 12 12
+   :widths: 28 18 18 36
 
    * - workload
-     - one tile (mW)
-     - top cells (mW)
-     - block (mW)
-     - of full load
-     - limit
+     - dispatches a cycle
+     - issues a cycle
+     - mean valid entries, queues 0 to 7
    * - full load (``test=workload``)
-     - 6.546
-     - 26.017
-     - 78.387
-     - 100%
-     -
+     - 8.000
+     - 8.000
+     - 12.00 in every queue, no credit unused
    * - idle (``test=idle``)
-     - 0.134
-     - 6.402
-     - 7.478
-     - 9.5%
-     - 15%
+     - 0.000
+     - 0.000
+     - 0.00 in every queue
    * - two tiles loaded (``test=partial``)
-     - 5.396
-     - 12.573
-     - 24.173
-     - 30.8%
-     - 40%
-
-At full load the tile's clock network takes 1.034 mW and its leakage
-0.100 mW. The top's own clock network takes 2.460 mW and its leakage
-0.585 mW.
-
-Static drop comes from sign-off's IR check on the same runs, with ideal
-supplies at the bumps (top) or at the tile's M6 pins (tile).
+     - 2.000
+     - 2.000
+     - 12.00 in queues 0 and 4, 0.00 elsewhere
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 24 12 13 13 12 12 14
+
+   * - part and workload
+     - total (mW)
+     - internal
+     - switching
+     - leakage
+     - clock
+     - of full load
+   * - one tile, full load
+     - 6.546
+     - 4.008
+     - 2.439
+     - 0.100
+     - 1.034
+     -
+   * - one tile, idle
+     - 0.134
+     - 0.005
+     - 0.007
+     - 0.122
+     - 0.009
+     -
+   * - one tile, loaded in the partial run
+     - 5.396
+     - 3.505
+     - 1.787
+     - 0.104
+     - 1.034
+     -
+   * - top cells, full load
+     - 24.816
+     - 10.385
+     - 14.057
+     - 0.373
+     - 2.767
+     -
+   * - top cells, idle
+     - 6.064
+     - 2.972
+     - 2.646
+     - 0.447
+     - 1.447
+     -
+   * - top cells, partial
+     - 11.760
+     - 5.063
+     - 6.289
+     - 0.409
+     - 1.869
+     -
+   * - block, full load
+     - 77.185
+     -
+     -
+     -
+     -
+     - 100%
+   * - block, idle
+     - 7.140
+     -
+     -
+     -
+     -
+     - 9.3% (limit 15%)
+   * - block, partial (2 tiles loaded, 6 idle)
+     - 23.360
+     -
+     -
+     -
+     -
+     - 30.3% (limit 40%)
+
+Clock power is part of internal and switching power. Static drop comes
+from sign-off's IR check on the same runs, with ideal supplies at the bump
+feed points (top) or at the tile's M6 pins (tile). The top's partial run
+takes all eight tiles at the loaded tile's power, so its drop bounds the
+partial case from above. The block's drop is the sum of the two levels'.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
 
    * - level and workload
      - VDD
      - VSS
      - limit
+     - at 1.25 times
    * - tile, full load
-     - 0.183% (1.28 mV)
-     - 0.201% (1.41 mV)
+     - 0.18% (1.28 mV)
+     - 0.20% (1.41 mV)
      - 0.3%
+     -
+   * - tile, idle
+     - 0.02%
+     - 0.03%
+     -
+     -
+   * - tile, partial
+     - 0.18%
+     - 0.20%
+     -
+     -
    * - top, full load
-     - 3.58% (25.1 mV)
-     - 2.04% (14.2 mV)
+     - 1.81% (12.7 mV)
+     - 1.22% (8.5 mV)
      - 2.1%
+     -
    * - top, idle
-     - 1.07%
-     - 0.80%
+     - 1.48%
+     - 0.48%
      -
-   * - top, all tiles at the partial-load tile figure
-     - 1.96%
-     - 1.33%
      -
+   * - top, all tiles loaded
+     - 1.59%
+     - 0.84%
+     -
+     -
+   * - block, full load
+     - 1.99%
+     - 1.42%
+     - 2.4%
+     - 2.49% and 1.77% (limit 3%)
 
-The top's full-load drop on VDD is over its share (see Status).
+The top's worst VDD cell sits at the east end of the spine among the AHB
+slave and the ``fabric_clk`` tree, whose clock runs at every workload,
+which is why the idle drop stays near the full-load one.
 
 Power grid
 ----------
@@ -614,18 +707,20 @@ placed on the package's bump grid at the same offset.
    * - pad
      - 16 um, wholly inside the die
    * - M9 straps (vertical)
-     - a VDD and a VSS strap, each 1.6 um wide and 3.2 um apart, under
-       every bump column and halfway between columns, every 25 um
+     - a VDD and a VSS strap, each 2 um wide and 2 um apart, under every
+       bump column and at a quarter of the bump pitch, every 12.5 um
    * - M8 straps (horizontal)
-     - the same along every bump row and halfway between rows
+     - the same along every bump row and every 12.5 um between rows
    * - feed in sign-off
      - five points on the M9 strap of the bump's own rail under each pad,
        75 points a rail
 
 The figures come from the top's grid script and from the bump sources that
-are generated from the routed top (Run 07, layout F). Under the north bump
+are generated from the routed top (Run 08, layout H). Under the north bump
 of the middle column (i = 2, j = 5), which is a VSS bump, lie the clock
-trunk and the ``disp_`` port buffers, and that is where VDD drops most.
+trunk and the ``disp_`` port buffers. With a second M7 pair in each
+channel they drop 9 mV at most, and the worst VDD cell is now at the east
+end of the spine (12.7 mV).
 
 ASAP7 DRC classes
 -----------------
@@ -635,7 +730,9 @@ judges only the rules that the platform's stock blocks do not break. The
 markers of the rules that stock blocks break too are counted and not
 judged. A die of more than 36 windows of 10 um is checked on a fifth of
 them, so the counts below cover 173 of the top's 864 windows and 36 of the
-tile's 78 (Run 07, layout F for the top).
+tile's 78 (Run 07 for the tile, Run 07 layout F for the top; on layout
+H, Run 08, the top's not judged markers number 250,043 in 18 rules, and
+none is judged).
 
 .. list-table::
    :header-rows: 1
@@ -681,11 +778,12 @@ inside the block as well.
 Status
 ------
 
-The tile is signed off (``SIGNOFF PASS``, Run 07). The top is routed to
-GDS with no router violation and meets setup and hold in both modes at
-SS, TT and FF, but its static drop at full load, 3.58% on VDD against its
-2.1% share, is open, DRC finds the V6 cuts of the grid's via stacks too
-close together, and the project's flat timing misses hold at FF by
-4.1 ps on ``disp_`` inputs when the port delays count from the mean clock
-arrival of all registers. The open items stand in the sign-off
-configuration's pending list.
+Both levels pass their whole sign-off (``SIGNOFF PASS rs_tile`` and
+``SIGNOFF PASS duckweed_rs``, Run 08, one ``make signoff`` of a clean
+checkout at commit 0835751). The project's flat timing across the
+hierarchy misses setup at SS by up to 15.8 ps on 470 paths, most from the
+dispatch register into the tiles, which sign-off passes because a tile's
+view holds the tile's inner paths in setup checks without OCV. An
+integrator who times the block from the views should derate those checks
+or leave that margin. The item stands in the sign-off configuration's
+pending list, and the block is not yet released.

@@ -940,9 +940,28 @@ their supply pins are on M6. The top routes signals up to M7 and adds M7
 straps over the tiles, joined to the tile pins, and M8 and M9 straps fed
 from the package's bumps. The bumps are on a 50 um grid, VDD and VSS
 alternating in both directions, so the bumps of one rail are 100 um apart
-along each axis. The M9 and M8 straps run through every bump column and row,
-and sign-off feeds each bump over its 16 um pad. About 30 bump sites fall on
-the die, half for each rail (estimate).
+along each axis. Sign-off feeds each bump over its 16 um pad, and 30 bump
+sites fall on the die, 15 for each rail.
+
+The top's own cells hang from the M1 and M2 rails of the spine and channel
+rows, which reach M7 through via stacks at every strap. The grid is sized
+for their current:
+
+* M7 pairs of 0.544 um straps every 10.8 um over the whole die. A channel
+  is 11.664 um wide, so the pitch leaves one pair in it, and the far side of
+  a channel would hang on up to 9 um of rail. Each channel therefore gets a
+  second pair halfway between the pairs of the pitch, where it fits, so no
+  channel cell is more than about 3 um of rail from a stack. Over the tiles
+  and the spine the pitch stays 10.8 um, since a 5.4 um pitch everywhere took
+  the tracks that the dispatch and grant nets need (40 ps of setup lost at
+  global route in run 08).
+* M8 and M9 straps of 2 um, the widest the layers allow, for each net at a
+  quarter of the bump pitch (12.5 um), so that every bump feeds its strap
+  and no cell is more than 6.25 um of M7 from an M8 strap. M8 and M9 are
+  thin (0.4 ohm a square).
+* Via stacks from the rails to M7 with 78 nm between cuts, which keeps V6
+  cuts 46 nm apart against the rule's 45 nm; the tiles' M6-to-M7 arrays take
+  0.34 by 0.08 um and M8 to M9 0.114 um.
 
 The limit is 3% of static drop on each rail at 1.25 times full-load power.
 Static drop scales with current, so this is 3% / 1.25 = 2.4% at full load.
@@ -975,7 +994,7 @@ the 2.4% is shared.
      - 1.25 x full load
 
 The tile and top shares are the limits of the two levels at the full-load
-workload. Neither power nor IR drop has been run yet.
+workload. The measured drop of each workload is in the integration notes.
 
 Timing budgets
 --------------
@@ -1534,8 +1553,8 @@ Figures
      - Run 01, Run 04
    * - top cells
      - 16,000
-     - 24,688 synthesized (25,211 in the trial synthesis)
-     - Run 01, Run 07
+     - 24,688 synthesized (25,211 in the trial synthesis), 60,373 placed
+     - Run 01, Run 08
    * - average cell area with scan flops
      - 0.14 um2
      - 0.149 um2
@@ -1554,13 +1573,13 @@ Figures
      - Run 07
    * - tile and top timing, routed, sign-off
      - no violation
-     - tile setup +4.9 ps (SS), hold +6.7 ps (FF); top setup +18.8 ps (SS), hold +7.0 ps (FF)
-     - Run 07
+     - tile setup +4.9 ps (SS), hold +6.7 ps (FF); top setup +4.1 ps (SS), hold +6.2 ps (FF)
+     - Run 08
    * - top routing
      - no overflow
-     - global route 153 gcell edges over their adjusted capacity, all
+     - global route 252 gcell edges over their adjusted capacity, all
        with free tracks; no violation after detailed routing
-     - Run 07
+     - Run 08
    * - scan chain lengths
      - 2,400, 1,200, under 100
      - 16 tile chains of 1,499 and 1,500, three top chains of 1,260 or
@@ -1568,10 +1587,14 @@ Figures
      - Run 07, scan shift simulation
    * - clock latency at SS
      - 340, 150, 60 ps
-     - tile pins 219 to 229 ps, the tile's own tree 218 ps, the top's
-       registers 422 to 457 ps
-     - Run 07, clock-tree report
+     - tile pins 209 to 218 ps, the tile's own tree 218 ps, the top's
+       registers 422 to 459 ps
+     - Run 08, clock-tree report
    * - bump sites on the die
      - about 30
      - 30 (5 columns by 6 rows)
      - Run 07
+   * - static drop at full load, top
+     - 2.1% of VDD
+     - 1.81% on VDD, 1.22% on VSS
+     - Run 08

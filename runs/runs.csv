@@ -15,3 +15,8 @@ run,commit,level,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,re
 07,ae00cb7,duckweed_rs,route (D),-68.6,-1.168,+5.3,278,0 (router),not read,not read,07-signoff-tile-route-top.rst
 07,e9666b4,duckweed_rs,sign-off (E; stopped before drc),met,0,met,200,0 (router),not read,not read,07-signoff-tile-route-top.rst
 07,088f2d4,duckweed_rs,sign-off (F; whole run),+18.8,0,+7.0 (FF),153,27089 (deck; V6 spacing in grid vias),7582 cells 83512 die,24688 synthesized,07-signoff-tile-route-top.rst
+08,3726710,duckweed_rs,global route (G; grid of 3726710 but M7 pairs every 5.4 um; stopped),-43.7,not read,not run,452,not run,not read,not read,08-closure-grid-drc-flat.rst
+08,3726710,duckweed_rs,sign-off checks (H; --only slack electrical clocks routing ir drc),+4.1,0,+6.2 (FF),252,0 (deck; 250043 in stock rules not judged),not read,not read,08-closure-grid-drc-flat.rst
+08,d65bd47,duckweed_rs,route and ECO (I; tile check margin; flat setup -19.9),not run,not run,not run,567,0 (router),not read,not read,08-closure-grid-drc-flat.rst
+08,0835751,rs_tile,make signoff (clean checkout; layout built at 77dedd0),+4.9,0,+6.7 (FF),0,0 (deck; 12044 in stock rules not judged),3713.7,27415 placed,08-closure-grid-drc-flat.rst
+08,0835751,duckweed_rs,make signoff (clean checkout; layout H built at 77dedd0),+4.1,0,+6.2 (FF),252,0 (deck; 250043 in stock rules not judged),7091.3 cells 83512 die,60373 placed,08-closure-grid-drc-flat.rst

@@ -13,49 +13,54 @@ the 552-bit L2 fill bus.
 
 ![Floorplan of the routed top: eight tiles in two rows, the spine between them with the fill-bus band, the channels, and the M8 and M9 supply straps](runs/duckweed_rs_floorplan.png)
 
-The floorplan of the routed top after its ECO (run 07, layout F) is drawn
+The floorplan of the routed top after its ECO (run 08, layout H) is drawn
 to scale from its DEF by `make picture`. The grey areas are the top's own
 cells.
 
-**Status: not signed off.** The RTL is frozen (see the specification,
-RTL freeze). Both levels are routed to GDS. The tile passes its whole
-sign-off (`SIGNOFF PASS rs_tile`, run 07). The top meets setup and hold in
-both modes at every corner, routes without a violation and passes LVS,
-equivalence, the netlist simulations, mutants and coverage in sign-off,
-but two checks fail: its static drop at full load (3.58% on VDD against
-its 2.1% share) and DRC, where the V6 cuts of the grid's via stacks stand
-too close. The project's flat timing across the hierarchy misses hold at
-FF by 4.1 ps on port paths. These items stand in `signoff/pending`, and
-run 07 records the figures below.
+**Status: not signed off.** Both levels pass their whole sign-off
+from one `make signoff` of a clean checkout (`SIGNOFF PASS rs_tile`,
+`SIGNOFF PASS duckweed_rs`, run 08), and every own script passes except
+flat timing across the hierarchy: timed flat, 470 setup paths at SS into
+the tiles and on the wake lanes miss by up to 15.8 ps, which sign-off,
+timing the tiles by their views, passes. A tile's view holds its inner
+paths in setup checks, which carry no OCV derate, so the flat figure is
+the binding one. The item stands in `signoff/pending`. The RTL is frozen
+(see the specification, RTL freeze). Release 1.0 has not been made.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` (table `runs/runs.csv` gives the
-commit of each). Timing is sign-off's, at SS (0.63 V, 100 C) for setup and
-at SS, TT and FF for hold, with extracted parasitics, 5% derates and 32 ps
-and 8 ps of uncertainty, unless the row says otherwise.
+Figures come from run 08 (`runs/08-closure-grid-drc-flat.rst`): one
+`make signoff` on a clean checkout, with `SIGNOFF_FLAGS=--record`, at
+commit 0835751, whose layouts were built by `make signoff-layout` on the
+same checkout at commit 77dedd0 and found up to date (the layout files are
+the same at both commits). `runs/runs.csv` gives the commit of every
+layout. Timing is sign-off's, at SS (0.63 V, 100 C) for setup and at SS,
+TT and FF for hold, with extracted parasitics, 5% derates and 32 ps and
+8 ps of uncertainty, unless the row says otherwise.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, tile | 937.5 MHz (1066.67 ps), setup and hold | setup +4.9 ps (SS), hold +6.7 ps (FF); clock skew 17.0 ps | 07 |
-| core clock, top | 937.5 MHz, setup and hold | setup +18.8 ps (SS), hold +7.0 ps (FF), both modes at SS, TT and FF; tile clock pins within 13.3 ps | 07 |
-| flat timing, top with eight tiles (own script) | no violation | SS setup +10.5 ps, hold +7.1 ps; FF hold -4.1 ps on 68 `disp_` inputs, whose port delays count from the mean clock arrival of all registers, tiles included | 07 |
-| issue rate, dependence-free stream | at least 1.0 per pipe per cycle | 1.000 | 07 |
-| dispatch to earliest issue | at most 6 cycles | 3 | 07 |
-| wakeup loop | exactly 2 cycles | 2 | 07 |
-| testbench, coverage, mutants | all runs pass, 90% lines and branches | 12 of 12 runs; tile 100% lines and branches; mutants 96.7% and 95% | 07 |
-| cells per tile | about 23,000 (ceiling 46,000) | 22,404 synthesized at DEPTH 16, 27,415 placed | 07 |
-| cells of the top | about 16,000 (ceiling 32,000) | 24,688 synthesized (3,852 registers) | 07 |
+| sign-off verdict | SIGNOFF PASS at both levels | `SIGNOFF PASS rs_tile` (27 passed), `SIGNOFF PASS duckweed_rs` (29 passed) | 08 |
+| core clock, tile | 937.5 MHz (1066.67 ps), setup and hold | setup +4.9 ps (SS), hold +6.7 ps (FF); clock skew 17.0 ps | 08 |
+| core clock, top | 937.5 MHz, setup and hold | setup +4.1 ps (SS), hold +6.2 ps (FF), both modes at SS, TT and FF; tile clock pins within 8.6 ps | 08 |
+| flat timing, top with eight tiles (own script) | no violation | SS setup -15.8 ps, 470 endpoints (open); SS hold +16.1 ps; FF hold +6.5 ps | 08 |
+| issue rate, dependence-free stream | at least 1.0 per pipe per cycle | 1.000 | 08 |
+| dispatch to earliest issue | at most 6 cycles | 3 | 08 |
+| wakeup loop | exactly 2 cycles | 2 | 08 |
+| testbench, coverage, mutants | all runs pass, 90% lines and branches | 12 of 12 runs; 100% lines and branches at both levels; mutants 100% and 90% (top), 100% and 95% (tile) | 08 |
+| cells per tile | about 23,000 (ceiling 46,000) | 22,404 synthesized at DEPTH 16, 27,415 placed | 08 |
+| cells of the top | about 16,000 (ceiling 32,000) | 24,688 synthesized, 60,373 placed | 08 |
 | tile shape | 1:2.2 to 1:2.5 at 52% | 54.864 x 122.040 um, 1:2.224, 52% at floorplan | 07 |
-| die | near-square, aspect at most 1.2 | 264.816 x 315.360 um, 83,512 um2, aspect 1.191 | 07 |
+| die | near-square, aspect at most 1.2 | 264.816 x 315.360 um, 83,512 um2, aspect 1.191 | 08 |
 | channels | at most 12 um | 11.664 um | 07 |
-| routing | tile M1 to M6, top to M7, grid to M9 | tile M2 to M5, top M2 to M7; no router violation at either level | 07 |
-| static IR drop at full load | 0.3% tile, 2.1% top | tile 0.201%; top 3.58% on VDD (over), 2.04% on VSS | 07 |
-| idle and partial-load power (own script) | at most 15% and 40% of full load | idle 9.5%, partial 30.8% of 78.4 mW | 07 |
-| SLVT share (own script) | at most 35% of cells | 28.4% of 279,894 cells (top alone 46.5%, each tile 23.4%) | 07 |
-| scan (own script) | full scan, every chain shifts | 20 chains, 27,843 scan flops, all shift; the two core-reset synchronizer flops are the only flops without scan | 07 |
-| reset from unknown (own script) | no control output unknown | pass at both levels | 07 |
-| sign-off verdict | SIGNOFF PASS at both levels | tile PASS; top FAIL, 27 checks passed, ir and drc failed (27,089 V6 spacing markers in the grid's via stacks) | 07 |
+| routing | tile M1 to M6, top to M7, grid to M9 | tile M2 to M5, top M2 to M7; no router violation at either level | 08 |
+| DRC | no class of error beyond a stock block's | no judged marker at either level | 08 |
+| static IR drop at full load | 0.3% tile, 2.1% top (3% block at 1.25 times full load) | tile 0.18% VDD, 0.20% VSS; top 1.81% VDD, 1.22% VSS; block 2.49% VDD at 1.25 times | 08 |
+| idle and partial-load power (own script) | at most 15% and 40% of full load | idle 9.3%, partial 30.3% of 77.2 mW | 08 |
+| SLVT share (own script) | at most 35% of cells | 25.4% of 279,693 cells (top alone 32.6%, each tile 23.4%) | 08 |
+| scan (own script) | full scan, every chain shifts | 20 chains, all shift; the two core-reset synchronizer flops are the only flops without scan | 08 |
+| reset from unknown (own script) | no control output unknown | pass at both levels | 08 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written; timed from the views folder alone, both levels equal sign-off's worst setup and hold | 08 |
 
 ## Layout of the repository
 
