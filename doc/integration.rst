@@ -769,9 +769,10 @@ none is judged).
      - 214,067
      - 12,044
 
-One rule outside these classes fails on the top: V6.S.1-2-3 (V6 cuts at
-least 45 nm apart), with 27,089 markers in the V6 arrays of the grid's
-M2-to-M7 via stacks. It is open (see Status). The tile has none. A
+On layout F one rule outside these classes failed on the top: V6.S.1-2-3
+(V6 cuts at least 45 nm apart), with 27,089 markers in the V6 arrays of
+the grid's M2-to-M7 via stacks. Those stacks now keep 78 nm between cuts,
+and layout H has no judged marker (Run 08). The tile has none. A
 chip-level run of the same deck will find the markers of the classes above
 inside the block as well.
 
