@@ -345,8 +345,34 @@ largest on ``issue_`` outputs.
 Not run
 -------
 
-The ``drc`` check with other draws of windows: one run with ``--seed 2``
-on H had read 159 of its 173 windows, with no V6 marker, when this record
-was written; the run with ``--seed 3`` was stopped to free the machine for
-the clean-checkout run and is not done. Removing the few hundred buffer
-pairs that stand side by side was not tried.
+A third draw of windows for the ``drc`` check: the run with ``--seed 3``
+on H was stopped to free the machine for the clean-checkout run and is not
+done. The second draw, ``--seed 2`` on the clean checkout's H (its own
+``--out``), passed::
+
+  PASS  drc          3 of 3 items passed, 7976 s
+          note: the deck ran on 173 of the die's 864 windows; --seed draws others
+          note: 260548 markers lie in 15 rules that stock blocks break too, and are not judged
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - judged markers
+     - markers in stock rules, not judged
+   * - default (H, and the clean-checkout run)
+     - 173 of 864
+     - 0
+     - 250,043 in 18 rules
+   * - ``--seed 2``
+     - 173 of 864
+     - 0
+     - 260,548 in 15 rules
+   * - ``--seed 3``
+     - not run
+     -
+     -
+
+Removing the few hundred buffer pairs that stand side by side was not
+tried.
