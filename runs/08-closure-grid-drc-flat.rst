@@ -345,6 +345,11 @@ largest on ``issue_`` outputs.
 Not run
 -------
 
+``signoff run --release`` on the same checkout at commit dba4610 (the
+record above in place): the tile's passes (``SIGNOFF PASS rs_tile: 28
+passed``); the top's had passed every check up to mutants when this record
+was written and did not finish, so the release is not made.
+
 A third draw of windows for the ``drc`` check: the run with ``--seed 3``
 on H was stopped to free the machine for the clean-checkout run and is not
 done. The second draw, ``--seed 2`` on the clean checkout's H (its own

@@ -25,7 +25,9 @@ the tiles and on the wake lanes miss by up to 15.8 ps, which sign-off,
 timing the tiles by their views, passes. A tile's view holds its inner
 paths in setup checks, which carry no OCV derate, so the flat figure is
 the binding one. The item stands in `signoff/pending`. The RTL is frozen
-(see the specification, RTL freeze). Release 1.0 has not been made.
+(see the specification, RTL freeze). Release 1.0 has not been made: the
+tile's `signoff run --release` on the same checkout passes (`SIGNOFF PASS
+rs_tile`, 28 passed), and the top's did not finish in this run.
 
 ## Targets and results
 
