@@ -23,6 +23,8 @@ SS_LIBS := $(foreach vt,RVT LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7
 
 TILE_VIEWS := $(BUILD_DIR)/rs_tile/views
 TILE_VIEW_FILES := $(TILE_VIEWS)/rs_tile.lef $(TILE_VIEWS)/rs_tile_ss.lib $(TILE_VIEWS)/rs_tile_tt.lib $(TILE_VIEWS)/rs_tile_ff.lib
+TILE_OCV_VIEWS := $(TILE_VIEWS)/ocv
+TILE_OCV_FILES := $(TILE_OCV_VIEWS)/rs_tile_ss.lib $(TILE_OCV_VIEWS)/rs_tile_ff.lib
 
 # ORFS folders of a level: $(call results,LEVEL)
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
@@ -80,7 +82,7 @@ $(eval $(call flow_input,duckweed_rs))
 define layout
 $(1)_RESULTS := $(call results,$(1))
 $(1)_HOOK_FILES := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl flow/scan_stitch.tcl flow/tree_repair.tcl \
-  constraints/$(1).func.sdc $(if $(filter duckweed_rs,$(1)),$(TILE_VIEW_FILES) tools/top_repair.tcl)
+  constraints/$(1).func.sdc $(if $(filter duckweed_rs,$(1)),$(TILE_VIEW_FILES) $(TILE_OCV_FILES) tools/top_repair.tcl)
 $(1)_HOOKS := $(BUILD_DIR)/$(1)/hooks.md5
 
 # A stage is redone when the content of a setting, hook or view changes: the
@@ -131,8 +133,23 @@ $(TILE_VIEWS)/rs_tile_ss.lib: $(BUILD_DIR)/rs_tile/final/rs_tile.gds $(BUILD_DIR
 	done
 	grep -h -A3 'Latency' $(@D)/SS.log | head -8
 $(filter-out %_ss.lib,$(TILE_VIEW_FILES)): $(TILE_VIEWS)/rs_tile_ss.lib
+
+# The top's layout flow times the tiles with a second pair of views, written
+# with the SDC's derates kept: laypnr then derates the tile's inner data and
+# clock paths inside each setup and hold check, as flat timing does. The
+# views above, without derates, are the ones handed on and signed off.
+$(TILE_OCV_VIEWS)/rs_tile_ss.lib: $(BUILD_DIR)/rs_tile/final/rs_tile.gds $(BUILD_DIR)/stamps/tile-views.md5
+	mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' -e '/^set_clock_uncertainty/d' constraints/rs_tile.func.sdc > $(@D)/views.sdc
+	for corner in SS FF; do \
+	  SCAN_ENABLE_FREE=1 VIEW_CORNER=$$corner VIEW_SDC=$(@D)/views.sdc VIEW_DIR=$(@D) VIEW_TIMING_ONLY=1 \
+	    LEVEL_DB=$(TILE_FINAL) LEVEL_SPEF=$(rs_tile_RESULTS)/6_final.spef \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_abstract.tcl > $(@D)/$$corner.log 2>&1 || exit 1; \
+	done
+	grep -h 'LPN-0015' $(@D)/SS.log
+$(TILE_OCV_VIEWS)/rs_tile_ff.lib: $(TILE_OCV_VIEWS)/rs_tile_ss.lib
 .PHONY: tile-views
-tile-views: $(TILE_VIEW_FILES)
+tile-views: $(TILE_VIEW_FILES) $(TILE_OCV_FILES)
 
 # PLACED VIEWS
 # DEF and netlist of the tile after global placement, for the checks and
@@ -199,7 +216,7 @@ $(BUILD_DIR)/$(1)/reports/global_route/congestion.rpt: $$($(1)_RESULTS)/3_6_plac
 	grep -A10 'Final congestion report' $$(@D).log
 endef
 $(eval $(call placed_reports,rs_tile,,M5))
-$(eval $(call placed_reports,duckweed_rs,$(abspath $(TILE_VIEWS))/rs_tile_ss.lib,M7))
+$(eval $(call placed_reports,duckweed_rs,$(abspath $(TILE_OCV_VIEWS))/rs_tile_ss.lib,M7))
 
 .PHONY: tile-reports top-reports
 tile-reports: $(addprefix $(BUILD_DIR)/rs_tile/,place.def reports/place/wns.txt reports/global_route/congestion.rpt)
@@ -251,7 +268,7 @@ $(BUILD_DIR)/$(1)/eco/7_eco.odb: $(BUILD_DIR)/$(1)/eco/routed.odb $(BUILD_DIR)/s
 	SCAN_ENABLE_FREE=1 FLOW_HOME=$(FLOW_HOME) ECO_DIR=$$(@D) LEVEL_DB=$$< LEVEL_SDC=constraints/$(1).func.sdc \
 	  ECO_SPEF_SS=$$(@D)/routed.spef ECO_SPEF_FF=$$(@D)/routed.spef \
 	  ECO_BLOCK_LIBS_SS='$(2)' ECO_BLOCK_LIBS_FF='$(3)' ECO_TOP_LAYER=$(4) \
-	  ECO_DONT_USE='$(ORFS_DONT_USE)' ECO_FILL_CELLS='$(ECO_FILL)' ECO_SETUP_MARGIN=0 ECO_SLEW_CELL=BUFx12f_ASAP7_75t_SL \
+	  ECO_DONT_USE='$(ORFS_DONT_USE)' ECO_FILL_CELLS='$(ECO_FILL)' ECO_SETUP_MARGIN=0 ECO_SLEW_CELL=BUFx12f_ASAP7_75t_SL $(5) \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eco.tcl > $$(@D).log 2>&1 || (tail -20 $$(@D).log; false)
 	grep -A3 -E '^(before|after) the ECO' $$(@D).log
 $(BUILD_DIR)/$(1)/eco/final.stamp: $(BUILD_DIR)/$(1)/eco/7_eco.odb
@@ -264,7 +281,7 @@ $(BUILD_DIR)/$(1)/eco/final.stamp: $(BUILD_DIR)/$(1)/eco/7_eco.odb
 	touch $$@
 endef
 $(eval $(call eco,rs_tile,,,M5))
-$(eval $(call eco,duckweed_rs,$(abspath $(TILE_VIEWS))/rs_tile_ss.lib,$(abspath $(TILE_VIEWS))/rs_tile_ff.lib,M7))
+$(eval $(call eco,duckweed_rs,$(abspath $(TILE_OCV_VIEWS))/rs_tile_ss.lib,$(abspath $(TILE_OCV_VIEWS))/rs_tile_ff.lib,M7,ECO_PAIR_DISTANCE=5))
 
 .PHONY: tile-eco top-eco
 tile-eco: $(BUILD_DIR)/rs_tile/eco/final.stamp
