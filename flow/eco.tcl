@@ -46,6 +46,55 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-$::env(ECO_TOP_LAYER) -clock M4-$::env(ECO_TOP_LAYER)
 global_route -start_incremental
 
+# REDUNDANT BUFFERS
+# Where one repair buffer drives nothing but a second one beside it, the
+# first only adds a stage: its driver can drive the second buffer itself over
+# the same wire. Such a first buffer is removed when both are timing or slew
+# repair buffers, within ECO_PAIR_DISTANCE um of each other. Hold buffers,
+# which are there for their delay, port buffers, the clock tree and the
+# cells kept from repairs (the grant chains) stay.
+if {[info exists ::env(ECO_PAIR_DISTANCE)]} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {$::env(ECO_PAIR_DISTANCE) * $dbu}]
+  proc is_repair_buffer {inst} {
+    expr {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
+          && [regexp {^(rebuffer|load_slew|max_length|wire|split)} [$inst getName]]}
+  }
+  proc buffer_nets {inst} {
+    set in NULL
+    set out NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set in [$iterm getNet] }
+      if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+    }
+    list $in $out
+  }
+  set removed {}
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {![is_repair_buffer $inst]} continue
+    lassign [buffer_nets $inst] in out
+    if {$in eq "NULL" || $out eq "NULL" || [$out isSpecial] || [$out getSigType] ne "SIGNAL"} continue
+    if {[llength [$out getBTerms]] || [llength [$in getBTerms]] || [$out isDoNotTouch] || [$in isDoNotTouch]} continue
+    set loads [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} continue
+    set next [[lindex $loads 0] getInst]
+    if {![is_repair_buffer $next] || [dict exists $taken [$next getName]]} continue
+    lassign [$inst getLocation] x1 y1
+    lassign [$next getLocation] x2 y2
+    if {abs($x1 - $x2) + abs($y1 - $y2) > $reach} continue
+    lappend removed [$inst getName]
+    dict set taken [$inst getName] 1
+  }
+  puts "redundant buffers: [llength $removed] first buffers of side-by-side pairs"
+  if {[llength $removed]} {
+    remove_buffers {*}[lmap name $removed {get_cells $name}]
+    # The cells to lock in the legalization below are those that remain,
+    # since nothing has been added yet.
+    set before [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+  }
+}
+
 # SLEW
 # Each pin over its slew limit gets a buffer halfway along the wire from its
 # driver, which drives that pin alone. This leaves the rest of the net, and

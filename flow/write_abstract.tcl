@@ -22,7 +22,9 @@ set name [[ord::get_db_block] getName]
 set_clock_latency -source 0 [all_clocks]
 report_clock_latency -include_internal_latency
 write_timing_model -library_name ${name}_[string tolower $corner] $::env(VIEW_DIR)/${name}_[string tolower $corner].lib
-if {$corner eq "SS"} {
+# A second set of timing views, for the top's layout flow alone, keeps the
+# derates and leaves out the LEF.
+if {$corner eq "SS" && ![info exists ::env(VIEW_TIMING_ONLY)]} {
   # The routed tile uses every layer up to M5, so its shapes are grown and
   # merged. Within 1 um of the edge they stay as drawn, so that the top's
   # router can reach the pins on the spine edge between them.

@@ -12,8 +12,12 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/rs_tile.lef
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/rs_tile_ss.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/rs_tile_ff.lib
+# The tiles are timed with their views written with derates, whose setup
+# and hold checks hold the OCV of the tile's inner paths as flat timing does.
+# Timed with the views without derates, which sign-off reads, layout H passed
+# sign-off's setup by 4.1 ps and missed flat timing by 15.8 ps into the tiles.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/ocv/rs_tile_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/ocv/rs_tile_ff.lib
 
 # FLOORPLAN
 export TILE_CHANNEL = 11.664
