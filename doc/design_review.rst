@@ -87,10 +87,10 @@ sign-off runs).
        for the tile and 2.1% for the top, 2.4% at full load and 3% at 1.25
        times.
      - sign-off IR at both levels with the bump sources
-     - Closed. The tile drops 0.20%. The top drops 1.81% on VDD and
-       1.22% on VSS, with 2 um M8 and M9 straps at a quarter of the bump
-       pitch and a second M7 pair in each channel; the block is at 2.49%
-       at 1.25 times full load (Run 08).
+     - Closed. The tile drops 0.20%. The top drops 1.35% on VDD and
+       1.50% on VSS, with 2 um M8 and M9 straps at a quarter of the bump
+       pitch and a second M7 pair in each channel; the block is at 2.13%
+       at 1.25 times full load (Run 09; 2.49% on layout H, Run 08).
    * - R6
      - Load L granted in t, cancel applied five cycles later in the plan. A
        dependent D granted the cycle before broadcast with L's bit in its

@@ -24,7 +24,7 @@ straps, and M8 and M9 carry only the top's supply grid.
 Every signal pin sits on the die edge, at least two tracks of its layer
 from the next.
 The counts and layers below are those of the routed top after its ECO
-(Run 08, layout H; the same as on F). Coordinates are from the die's south-west corner.
+(Run 09, layout J; the same as on H and F). Coordinates are from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +91,9 @@ Clock latency
 
 The insertion delays below are measured from the clock pin with extracted
 parasitics and propagated clocks, without derates. The top's figures come
-from the clock-tree report of the routed top after its ECO (Run 07,
-layout F), and the tile's from its timing views (Run 07).
+from the clock-tree report of the routed top after its ECO (Run 09,
+layout J), and the tile's from its timing views (Run 07; the tile is
+unchanged since).
 
 .. list-table::
    :header-rows: 1
@@ -103,24 +104,24 @@ layout F), and the tile's from its timing views (Run 07).
      - TT (ps)
      - FF (ps)
    * - ``core_clk`` to the top's 3,781 registers
-     - 443 to 475, mean 462
+     - 434 to 473, mean 453
      - not reported
-     - 271 to 303, mean 291
+     - 276 to 307, mean 293
    * - ``core_clk`` to the eight tile clock pins
-     - 226 to 239
+     - 234 to 244
      - not reported
-     - 141 to 150
+     - 146 to 151
    * - tile clock pin to the tile's registers, in the tile's Liberty
      - 181 to 208
      - 134 to 158
      - 108 to 131
    * - ``fabric_clk`` to the AHB slave's 72 registers
-     - 86 to 92
+     - 87 to 92
      - not reported
-     - 51 to 58
+     - 45 to 54
 
 The port budgets (see Port timing) count from the clock at the top's own
-registers, not from the clock pin. At SS that edge is about 462 ps after the edge at
+registers, not from the clock pin. At SS that edge is about 453 ps after the edge at
 ``core_clk``, so the chip's clock tree must reach the block's ``core_clk``
 pin that much earlier than the registers that talk to its ports, or the
 neighbours' budgets must allow for the difference. The same holds for
@@ -408,8 +409,8 @@ Every file is named after its level.
      - timing model of the routed level, one corner a session, with
        extracted parasitics and propagated clocks, from the functional SDC
        without drivers, derates and uncertainty. The arcs hold the level's
-       clock tree, 221 to 235 ps in the tile and 422 to 459 ps at the top's
-       registers at SS (Run 08, layout H). The top's model reads the handed SPEF and
+       clock tree, 221 to 235 ps in the tile and 434 to 473 ps at the top's
+       registers at SS (Run 09, layout J). The top's model reads the handed SPEF and
        holds its tiles through the tile's model of the same corner, as
        sign-off times the top.
    * - netlist
@@ -430,8 +431,9 @@ top was laid out and signed off against it. Timed flat from both levels'
 netlists and handed SPEFs, the ``issue_`` outputs, which come from tile
 registers, therefore differ from the top's Liberty by up to 12 ps at SS
 and 6 ps at FF, the scan ports of the tile chains by up to 9 ps at SS, and
-every other port by less than 1 ps (Run 07, layout F; on layout H the
-top's Liberty lies within 3.8 ps of flat timing at every port).
+every other port by less than 1 ps (Run 07, layout F; on layout J,
+Run 09, the top's Liberty lies within 3.7 ps of flat timing at every
+port).
 
 Port references
 ~~~~~~~~~~~~~~~
@@ -448,8 +450,8 @@ and taken off the output budgets, so that every delay counts from the
 clock's edge at the block's clock port. Each corner has its own file,
 since the arrivals differ, and each file names its register and arrivals.
 At SS the top's ``core_clk`` budgets count from
-``u_fill_bus.g_group[7].west_q[34]``, reached between 403.0 and 461.0 ps
-(Run 08, layout H), and the tile's from ``issue_src2_tag[3]``, between
+``u_store_table.g_entry[61].age_q[2]``, reached between 420.1 and 477.9 ps
+(Run 09, layout J), and the tile's from ``issue_src2_tag[3]``, between
 200.0 and 236.8 ps.
 
 Agreement
@@ -461,7 +463,7 @@ and hold at FF of each mode to sign-off's within 2 ps. It also times the
 top's Liberty in place of its netlist against flat timing of both levels'
 netlists, with the parasitics that the Liberty views were written from,
 and holds the setup and hold slack of every port to within 5 ps. Both
-modes agree exactly with sign-off on Run 08, layout H, from the
+modes agree exactly with sign-off on Run 09, layout J, from the
 clean-checkout build.
 
 .. list-table::
@@ -479,13 +481,13 @@ clean-checkout build.
      - 6.7
      - 6.7
    * - ``duckweed_rs``
-     - 4.1
-     - 4.1
-     - 6.2
-     - 6.2
+     - 20.8
+     - 20.8
+     - 6.1
+     - 6.1
 
-The top's Liberty is within 3.8 ps of flat timing at every port at SS and
-within 2.4 ps at FF (Run 08, layout H), the largest differences on
+The top's Liberty is within 3.7 ps of flat timing at every port at SS and
+within 2.8 ps at FF (Run 09, layout J), the largest differences on
 ``issue_`` outputs, whose arcs pass through the tile's model.
 
 Two cases need care when the block is timed from its views:
@@ -494,7 +496,7 @@ Two cases need care when the block is timed from its views:
   bounded in the SDC by ``set_max_delay -ignore_clock_latency``. The
   Liberty's arcs hold the fabric tree's latency, so timed from the Liberty
   that path shows about 70 ps more slack than in the block. It is closed
-  inside the block (81 ps at SS in sign-off, Run 08).
+  inside the block (58.6 ps at SS in sign-off, Run 09).
 * In OpenSTA the kit's clock gates pass no clock while their test enable is
   held at 1, which leaves every gated register untimed in shift mode.
   Shift-mode timing of the netlists there needs a copy of the sequential
@@ -511,8 +513,8 @@ is left out. The top counts each tile at the tile's own figure for the
 same workload, and in the partial run the six empty tiles at the idle
 figure. The block's figures rest on the tile's own run rather than on the
 tiles' activity inside the top, so they are estimates. All figures are
-from the clean-checkout ``make signoff`` of Run 08 (layout H, commit
-0835751).
+from the clean-checkout ``make signoff`` of Run 09 (layout J, commit
+b88d4c7).
 
 The testbench prints what each workload did over its window. Full load is
 eight dispatches and eight issues a cycle with every credit used in the
@@ -575,47 +577,47 @@ cycle.
      - 1.034
      -
    * - top cells, full load
-     - 24.816
-     - 10.385
-     - 14.057
-     - 0.373
-     - 2.767
+     - 24.628
+     - 10.349
+     - 13.895
+     - 0.383
+     - 2.678
      -
    * - top cells, idle
-     - 6.064
-     - 2.972
-     - 2.646
-     - 0.447
-     - 1.447
+     - 6.063
+     - 2.960
+     - 2.643
+     - 0.460
+     - 1.438
      -
    * - top cells, partial
-     - 11.760
-     - 5.063
-     - 6.289
-     - 0.409
-     - 1.869
+     - 11.632
+     - 4.998
+     - 6.214
+     - 0.420
+     - 1.774
      -
    * - block, full load
-     - 77.185
+     - 76.997
      -
      -
      -
      -
      - 100%
    * - block, idle
-     - 7.140
+     - 7.139
      -
      -
      -
      -
      - 9.3% (limit 15%)
    * - block, partial (2 tiles loaded, 6 idle)
-     - 23.360
+     - 23.232
      -
      -
      -
      -
-     - 30.3% (limit 40%)
+     - 30.2% (limit 40%)
 
 Clock power is part of internal and switching power. Static drop comes
 from sign-off's IR check on the same runs, with ideal supplies at the bump
@@ -648,29 +650,29 @@ partial case from above. The block's drop is the sum of the two levels'.
      -
      -
    * - top, full load
-     - 1.81% (12.7 mV)
-     - 1.22% (8.5 mV)
+     - 1.35% (9.5 mV)
+     - 1.50% (10.5 mV)
      - 2.1%
      -
    * - top, idle
-     - 1.48%
-     - 0.48%
+     - 0.91%
+     - 0.56%
      -
      -
    * - top, all tiles loaded
-     - 1.59%
-     - 0.84%
+     - 0.94%
+     - 0.83%
      -
      -
    * - block, full load
-     - 1.99%
-     - 1.42%
+     - 1.54%
+     - 1.71%
      - 2.4%
-     - 2.49% and 1.77% (limit 3%)
+     - 1.92% and 2.13% (limit 3%)
 
-The top's worst VDD cell sits at the east end of the spine among the AHB
-slave and the ``fabric_clk`` tree, whose clock runs at every workload,
-which is why the idle drop stays near the full-load one.
+The top's worst cells at full load sit in the middle channel, the VDD one
+at its north end under the clock's entry and the VSS one between the north
+tiles (Run 09, layout J).
 
 Power grid
 ----------
@@ -716,11 +718,12 @@ placed on the package's bump grid at the same offset.
        75 points a rail
 
 The figures come from the top's grid script and from the bump sources that
-are generated from the routed top (Run 08, layout H). Under the north bump
-of the middle column (i = 2, j = 5), which is a VSS bump, lie the clock
-trunk and the ``disp_`` port buffers. With a second M7 pair in each
-channel they drop 9 mV at most, and the worst VDD cell is now at the east
-end of the spine (12.7 mV).
+are generated from the routed top (Run 09, layout J; the same as on H).
+Under the north bump of the middle column (i = 2, j = 5), which is a VSS
+bump, lie the clock trunk and the ``disp_`` port buffers. With a second M7
+pair in each channel the worst VDD cell drops 9.5 mV, at the north end of
+the middle channel, and the worst VSS cell 10.5 mV, in the same channel
+between the north tiles (Run 09, layout J).
 
 ASAP7 DRC classes
 -----------------
@@ -730,9 +733,10 @@ judges only the rules that the platform's stock blocks do not break. The
 markers of the rules that stock blocks break too are counted and not
 judged. A die of more than 36 windows of 10 um is checked on a fifth of
 them, so the counts below cover 173 of the top's 864 windows and 36 of the
-tile's 78 (Run 07 for the tile, Run 07 layout F for the top; on layout
-H, Run 08, the top's not judged markers number 250,043 in 18 rules, and
-none is judged).
+tile's 78 (Run 07 for the tile, Run 07 layout F for the top). On layout
+J, Run 09, the top's not judged markers number 247,714 in 16 rules in the
+default draw of windows, and 255,380 and 250,172 in 16 rules in the draws
+of ``--seed 2`` and ``--seed 3``; none is judged in any of the three.
 
 .. list-table::
    :header-rows: 1
@@ -772,7 +776,7 @@ none is judged).
 On layout F one rule outside these classes failed on the top: V6.S.1-2-3
 (V6 cuts at least 45 nm apart), with 27,089 markers in the V6 arrays of
 the grid's M2-to-M7 via stacks. Those stacks now keep 78 nm between cuts,
-and layout H has no judged marker (Run 08). The tile has none. A
+and layouts H and J have no judged marker (Runs 08 and 09). The tile has none. A
 chip-level run of the same deck will find the markers of the classes above
 inside the block as well.
 
@@ -780,11 +784,12 @@ Status
 ------
 
 Both levels pass their whole sign-off (``SIGNOFF PASS rs_tile`` and
-``SIGNOFF PASS duckweed_rs``, Run 08, one ``make signoff`` of a clean
-checkout at commit 0835751). The project's flat timing across the
-hierarchy misses setup at SS by up to 15.8 ps on 470 paths, most from the
-dispatch register into the tiles, which sign-off passes because a tile's
-view holds the tile's inner paths in setup checks without OCV. An
-integrator who times the block from the views should derate those checks
-or leave that margin. The item stands in the sign-off configuration's
-pending list, and the block is not yet released.
+``SIGNOFF PASS duckweed_rs``, Run 09, one ``make signoff`` of a clean
+checkout at commit b88d4c7), and ``signoff run --release`` passes at both
+levels on the same checkout. The project's own checks pass, flat timing
+across the hierarchy included (SS setup +3.5 ps, FF hold +5.7 ps). The top
+was laid out against tile views that hold the tile's inner OCV in their
+checks (see the specification, Libraries and corners); the tile views that
+are handed on have no derates, as every view here, so an integrator who
+times paths into a tile from its view alone sees up to 42 ps more setup
+slack than flat timing gives. Release 1.0 is this state.

@@ -1335,6 +1335,15 @@ OCV and extracted parasitics. RVT is the base flavour for flops and ties.
 LVT and SLVT are allowed for repair, and SLVT stays at most 35% of cells.
 Port drivers are ``BUFx4_ASAP7_75t_R`` and port loads 5 fF.
 
+The top is laid out against a second set of the tile's timing views, at SS
+and FF, written from the routed tile with the 5% derates kept. Their setup
+and hold checks at the tile's inputs then hold the OCV of the tile's inner
+data and clock paths, as timing the block flat does: on average 31.6 ps
+more setup and 20.3 ps more hold than the views without derates (Run 09).
+The views without derates are the ones handed on and signed off. Laid out
+against those alone, the top passed sign-off's setup by 4.1 ps and missed
+flat timing by 15.8 ps on the dispatch paths into the tiles (Run 08).
+
 Clock trees of both levels are built from SLVT buffers (``BUFx4`` to
 ``BUFx16f``), and the gates stay RVT ``ICGx1``. The grant broadcasts run
 from a register in one tile to the select logic of every other tile in one
@@ -1553,8 +1562,8 @@ Figures
      - Run 01, Run 04
    * - top cells
      - 16,000
-     - 24,688 synthesized (25,211 in the trial synthesis), 60,373 placed
-     - Run 01, Run 08
+     - 24,688 synthesized (25,211 in the trial synthesis), 59,731 placed
+     - Run 01, Run 09
    * - average cell area with scan flops
      - 0.14 um2
      - 0.149 um2
@@ -1573,13 +1582,14 @@ Figures
      - Run 07
    * - tile and top timing, routed, sign-off
      - no violation
-     - tile setup +4.9 ps (SS), hold +6.7 ps (FF); top setup +4.1 ps (SS), hold +6.2 ps (FF)
-     - Run 08
+     - tile setup +4.9 ps (SS), hold +6.7 ps (FF); top setup +20.8 ps (SS), hold +6.1 ps (FF);
+       flat across the hierarchy setup +3.5 ps (SS), hold +5.7 ps (FF)
+     - Run 09
    * - top routing
      - no overflow
-     - global route 252 gcell edges over their adjusted capacity, all
+     - global route 284 gcell edges over their adjusted capacity, all
        with free tracks; no violation after detailed routing
-     - Run 08
+     - Run 09
    * - scan chain lengths
      - 2,400, 1,200, under 100
      - 16 tile chains of 1,499 and 1,500, three top chains of 1,260 or
@@ -1587,14 +1597,14 @@ Figures
      - Run 07, scan shift simulation
    * - clock latency at SS
      - 340, 150, 60 ps
-     - tile pins 209 to 218 ps, the tile's own tree 218 ps, the top's
-       registers 422 to 459 ps
-     - Run 08, clock-tree report
+     - tile pins 234 to 244 ps, the tile's own tree 218 ps, the top's
+       registers 434 to 473 ps
+     - Run 09, clock-tree report
    * - bump sites on the die
      - about 30
      - 30 (5 columns by 6 rows)
      - Run 07
    * - static drop at full load, top
      - 2.1% of VDD
-     - 1.81% on VDD, 1.22% on VSS
-     - Run 08
+     - 1.35% on VDD, 1.50% on VSS
+     - Run 09

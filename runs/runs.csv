@@ -20,3 +20,10 @@ run,commit,level,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,re
 08,d65bd47,duckweed_rs,route and ECO (I; tile check margin; flat setup -19.9),not run,not run,not run,567,0 (router),not read,not read,08-closure-grid-drc-flat.rst
 08,0835751,rs_tile,make signoff (clean checkout; layout built at 77dedd0),+4.9,0,+6.7 (FF),0,0 (deck; 12044 in stock rules not judged),3713.7,27415 placed,08-closure-grid-drc-flat.rst
 08,0835751,duckweed_rs,make signoff (clean checkout; layout H built at 77dedd0),+4.1,0,+6.2 (FF),252,0 (deck; 250043 in stock rules not judged),7091.3 cells 83512 die,60373 placed,08-closure-grid-drc-flat.rst
+09,19c01b4,duckweed_rs,signoff run --release (H; tile's release at dba4610 passed too),+4.1,0,+6.2 (FF),252,0 (deck; stock rules not judged),7091.3 cells 83512 die,60373 placed,09-flat-closure-release.rst
+09,b88d4c7,duckweed_rs,route and ECO (J; derated tile views; 300 buffer pairs removed; flat setup +3.5),+20.8,0,+6.1 (FF),284,0 (router),7062.1,59731 placed,09-flat-closure-release.rst
+09,b88d4c7,duckweed_rs,drc --seed 2 and --seed 3 (J),not run,not run,not run,not run,0 (deck; 255380 and 250172 in stock rules not judged),not read,not read,09-flat-closure-release.rst
+09,b88d4c7,rs_tile,make signoff (clean checkout),+4.9,0,+6.7 (FF),0,0 (deck; 12044 in stock rules not judged),3713.7,27415 placed,09-flat-closure-release.rst
+09,b88d4c7,duckweed_rs,make signoff (clean checkout; layout J),+20.8,0,+6.1 (FF),284,0 (deck; 247714 in stock rules not judged),7062.1 cells 83512 die,59731 placed,09-flat-closure-release.rst
+09,b88d4c7,rs_tile,signoff run --release (clean checkout),+4.9,0,+6.7 (FF),0,0 (deck; stock rules not judged),3713.7,27415 placed,09-flat-closure-release.rst
+09,a1e35d4,duckweed_rs,signoff run --release (clean checkout; layout J),+20.8,0,+6.1 (FF),284,0 (deck; 247714 in stock rules not judged),7062.1 cells 83512 die,59731 placed,09-flat-closure-release.rst

@@ -13,56 +13,53 @@ the 552-bit L2 fill bus.
 
 ![Floorplan of the routed top: eight tiles in two rows, the spine between them with the fill-bus band, the channels, and the M8 and M9 supply straps](runs/duckweed_rs_floorplan.png)
 
-The floorplan of the routed top after its ECO (run 08, layout H) is drawn
+The floorplan of the routed top after its ECO (run 09, layout J) is drawn
 to scale from its DEF by `make picture`. The grey areas are the top's own
 cells.
 
-**Status: not signed off.** Both levels pass their whole sign-off
-from one `make signoff` of a clean checkout (`SIGNOFF PASS rs_tile`,
-`SIGNOFF PASS duckweed_rs`, run 08), and every own script passes except
-flat timing across the hierarchy: timed flat, 470 setup paths at SS into
-the tiles and on the wake lanes miss by up to 15.8 ps, which sign-off,
-timing the tiles by their views, passes. A tile's view holds its inner
-paths in setup checks, which carry no OCV derate, so the flat figure is
-the binding one. The item stands in `signoff/pending`. The RTL is frozen
-(see the specification, RTL freeze). Release 1.0 has not been made: the
-tile's `signoff run --release` on the same checkout passes (`SIGNOFF PASS
-rs_tile`, 28 passed), and the top's did not finish in this run.
+**Status: signed off, release 1.0.** Both levels pass their whole
+sign-off from one `make signoff` of a clean checkout (`SIGNOFF PASS
+rs_tile`, `SIGNOFF PASS duckweed_rs`, run 09), every own script passes,
+flat timing across the hierarchy included, and `signoff run --release`
+passes at both levels on the same checkout. Nothing is pending, so
+`signoff/pending` is removed. The RTL is frozen (see the specification,
+RTL freeze).
 
 ## Targets and results
 
-Figures come from run 08 (`runs/08-closure-grid-drc-flat.rst`): one
-`make signoff` on a clean checkout, with `SIGNOFF_FLAGS=--record`, at
-commit 0835751, whose layouts were built by `make signoff-layout` on the
-same checkout at commit 77dedd0 and found up to date (the layout files are
-the same at both commits). `runs/runs.csv` gives the commit of every
-layout. Timing is sign-off's, at SS (0.63 V, 100 C) for setup and at SS,
-TT and FF for hold, with extracted parasitics, 5% derates and 32 ps and
-8 ps of uncertainty, unless the row says otherwise.
+Figures come from run 09 (`runs/09-flat-closure-release.rst`): one
+`make signoff` on a clean checkout at commit b88d4c7, with
+`SIGNOFF_FLAGS=--record`, which built both layouts into an empty build
+folder, and the release runs on the same checkout (the tile's at b88d4c7,
+the top's at a1e35d4, which adds only the sign-off record).
+`runs/runs.csv` gives the commit of every layout. Timing is sign-off's, at
+SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold, with extracted
+parasitics, 5% derates and 32 ps and 8 ps of uncertainty, unless the row
+says otherwise.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS at both levels | `SIGNOFF PASS rs_tile` (27 passed), `SIGNOFF PASS duckweed_rs` (29 passed) | 08 |
-| core clock, tile | 937.5 MHz (1066.67 ps), setup and hold | setup +4.9 ps (SS), hold +6.7 ps (FF); clock skew 17.0 ps | 08 |
-| core clock, top | 937.5 MHz, setup and hold | setup +4.1 ps (SS), hold +6.2 ps (FF), both modes at SS, TT and FF; tile clock pins within 8.6 ps | 08 |
-| flat timing, top with eight tiles (own script) | no violation | SS setup -15.8 ps, 470 endpoints (open); SS hold +16.1 ps; FF hold +6.5 ps | 08 |
-| issue rate, dependence-free stream | at least 1.0 per pipe per cycle | 1.000 | 08 |
-| dispatch to earliest issue | at most 6 cycles | 3 | 08 |
-| wakeup loop | exactly 2 cycles | 2 | 08 |
-| testbench, coverage, mutants | all runs pass, 90% lines and branches | 12 of 12 runs; 100% lines and branches at both levels; mutants 100% and 90% (top), 100% and 95% (tile) | 08 |
-| cells per tile | about 23,000 (ceiling 46,000) | 22,404 synthesized at DEPTH 16, 27,415 placed | 08 |
-| cells of the top | about 16,000 (ceiling 32,000) | 24,688 synthesized, 60,373 placed | 08 |
+| sign-off verdict | SIGNOFF PASS at both levels | `SIGNOFF PASS rs_tile` (27 passed; 28 in the release run), `SIGNOFF PASS duckweed_rs` (29 passed; 30 in the release run) | 09 |
+| core clock, tile | 937.5 MHz (1066.67 ps), setup and hold | setup +4.9 ps (SS), hold +6.7 ps (FF); clock skew 17.0 ps | 09 |
+| core clock, top | 937.5 MHz, setup and hold | setup +20.8 ps (SS), hold +6.1 ps (FF), both modes at SS, TT and FF; tile clock pins within 10.3 ps | 09 |
+| flat timing, top with eight tiles (own script) | no violation | SS setup +3.5 ps, SS hold +13.5 ps, FF hold +5.7 ps | 09 |
+| issue rate, dependence-free stream | at least 1.0 per pipe per cycle | 1.000 | 09 |
+| dispatch to earliest issue | at most 6 cycles | 3 | 09 |
+| wakeup loop | exactly 2 cycles | 2 | 09 |
+| testbench, coverage, mutants | all runs pass, 90% lines and branches | 12 of 12 runs; 100% lines and branches at both levels; mutants 100% and 90% (top), 100% and 95% (tile) | 09 |
+| cells per tile | about 23,000 (ceiling 46,000) | 22,404 synthesized at DEPTH 16, 27,415 placed | 09 |
+| cells of the top | about 16,000 (ceiling 32,000) | 24,688 synthesized, 59,731 placed | 09 |
 | tile shape | 1:2.2 to 1:2.5 at 52% | 54.864 x 122.040 um, 1:2.224, 52% at floorplan | 07 |
-| die | near-square, aspect at most 1.2 | 264.816 x 315.360 um, 83,512 um2, aspect 1.191 | 08 |
+| die | near-square, aspect at most 1.2 | 264.816 x 315.360 um, 83,512 um2, aspect 1.191 | 09 |
 | channels | at most 12 um | 11.664 um | 07 |
-| routing | tile M1 to M6, top to M7, grid to M9 | tile M2 to M5, top M2 to M7; no router violation at either level | 08 |
-| DRC | no class of error beyond a stock block's | no judged marker at either level | 08 |
-| static IR drop at full load | 0.3% tile, 2.1% top (3% block at 1.25 times full load) | tile 0.18% VDD, 0.20% VSS; top 1.81% VDD, 1.22% VSS; block 2.49% VDD at 1.25 times | 08 |
-| idle and partial-load power (own script) | at most 15% and 40% of full load | idle 9.3%, partial 30.3% of 77.2 mW | 08 |
-| SLVT share (own script) | at most 35% of cells | 25.4% of 279,693 cells (top alone 32.6%, each tile 23.4%) | 08 |
-| scan (own script) | full scan, every chain shifts | 20 chains, all shift; the two core-reset synchronizer flops are the only flops without scan | 08 |
-| reset from unknown (own script) | no control output unknown | pass at both levels | 08 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written; timed from the views folder alone, both levels equal sign-off's worst setup and hold | 08 |
+| routing | tile M1 to M6, top to M7, grid to M9 | tile M2 to M5, top M2 to M7; no router violation at either level | 09 |
+| DRC | no class of error beyond a stock block's | no judged marker at either level, in three draws of windows at the top | 09 |
+| static IR drop at full load | 0.3% tile, 2.1% top (3% block at 1.25 times full load) | tile 0.18% VDD, 0.20% VSS; top 1.35% VDD, 1.50% VSS; block 1.92% VDD and 2.13% VSS at 1.25 times | 09 |
+| idle and partial-load power (own script) | at most 15% and 40% of full load | idle 9.3%, partial 30.2% of 77.0 mW | 09 |
+| SLVT share (own script) | at most 35% of cells | 25.6% of 279,051 cells (top alone 33.8%, each tile 23.4%) | 09 |
+| scan (own script) | full scan, every chain shifts | 20 chains, all shift; the two core-reset synchronizer flops are the only flops without scan | 09 |
+| reset from unknown (own script) | no control output unknown | pass at both levels | 09 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written; timed from the views folder alone, both levels equal sign-off's worst setup and hold; the top's Liberty lies within 3.7 ps of flat timing at every port | 09 |
 
 ## Layout of the repository
 
