@@ -97,12 +97,31 @@ $(CHECK_DIR)/cell_classes/duckweed_rs.txt: $(call routed_db,duckweed_rs) flow/ce
 cell-classes: $(CHECK_DIR)/cell_classes/duckweed_rs.txt
 	cat $<
 
+# POWER BY CLASS AND UNIT
+# The top's own power at full load and idle, cell by cell from the power
+# runs, summed by class and by the unit that each cell serves. POWER_RUNS
+# can name the runs of another build, which are then read as they stand.
+POWER_RUNS ?= $(CHECK_DIR)/power
+BREAKDOWN_RUNS := $(foreach run,workload idle,$(POWER_RUNS)/duckweed_rs-$(run)/report.json)
+TOP_CLASS_TABLE := $(CHECK_DIR)/cell_classes/duckweed_rs.tsv
+
+$(TOP_CLASS_TABLE): $(call routed_db,duckweed_rs) flow/cell_classes.tcl
+	mkdir -p $(@D)
+	LEVEL_DB=$< CLASS_TABLE=$@.part $(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) flow/cell_classes.tcl \
+	  > $(@:.tsv=_table.log) 2>&1 || (tail -5 $(@:.tsv=_table.log); false)
+	mv $@.part $@
+
+.PHONY: power-breakdown
+power-breakdown: $(TOP_CLASS_TABLE) $(BREAKDOWN_RUNS) scripts/power_breakdown.py
+	$(PYTHON) scripts/power_breakdown.py --classes $(TOP_CLASS_TABLE) --top-runs $(POWER_RUNS)/duckweed_rs
+
 # FAULTS
 # Each check is shown to fail on a damaged copy of its input.
 FAULT_DIR = $(CHECK_DIR)/faults
-.PHONY: tile-check-faults check-faults slvt-share-fault clock-tree-fault tile-power-fault power-ratios-fault
+.PHONY: tile-check-faults check-faults slvt-share-fault clock-tree-fault tile-power-fault power-ratios-fault \
+  power-breakdown-fault
 tile-check-faults: slvt-share-fault clock-tree-fault tile-power-fault
-check-faults: tile-check-faults power-ratios-fault
+check-faults: tile-check-faults power-ratios-fault power-breakdown-fault
 
 slvt-share-fault: scripts/slvt_share.py tests/cases/slvt_from_rvt.sh
 	mkdir -p $(FAULT_DIR)
@@ -139,6 +158,22 @@ power-ratios-fault: $(TILE_POWER_RUNS) $(TOP_POWER_RUNS) scripts/power_ratios.py
 	! $(PYTHON) scripts/power_ratios.py --tile-runs $(FAULT_DIR)/busy/rs_tile --top-runs $(FAULT_DIR)/busy/duckweed_rs \
 	  > $(FAULT_DIR)/power_busy.log 2>&1
 	grep '^FAIL idle/full load' $(FAULT_DIR)/power_busy.log
+
+power-breakdown-fault: $(TOP_CLASS_TABLE) $(BREAKDOWN_RUNS) scripts/power_breakdown.py tests/cases/power_credit_cells_lost.sh
+	mkdir -p $(FAULT_DIR)
+	cp $(TOP_CLASS_TABLE) $(FAULT_DIR)/classes_lost.tsv
+	tests/cases/power_credit_cells_lost.sh $(FAULT_DIR)/classes_lost.tsv
+	! $(PYTHON) scripts/power_breakdown.py --classes $(FAULT_DIR)/classes_lost.tsv --top-runs $(POWER_RUNS)/duckweed_rs \
+	  > $(FAULT_DIR)/power_breakdown_lost.log 2>&1
+	grep '^FAIL .* instances of the workload power table have no class and unit' $(FAULT_DIR)/power_breakdown_lost.log
+	for run in workload idle; do mkdir -p $(FAULT_DIR)/cut/duckweed_rs-$$run/power; \
+	  cp $(POWER_RUNS)/duckweed_rs-$$run/report.json $(FAULT_DIR)/cut/duckweed_rs-$$run/; \
+	  cp $(POWER_RUNS)/duckweed_rs-$$run/power/instances.tsv $(FAULT_DIR)/cut/duckweed_rs-$$run/power/; done
+	{ head -n 50000 $(POWER_RUNS)/duckweed_rs-idle/power/instances.tsv; sed -n 50001p $(POWER_RUNS)/duckweed_rs-idle/power/instances.tsv \
+	  | cut -c 1-20; } > $(FAULT_DIR)/cut/duckweed_rs-idle/power/instances.tsv
+	! $(PYTHON) scripts/power_breakdown.py --classes $(TOP_CLASS_TABLE) --top-runs $(FAULT_DIR)/cut/duckweed_rs \
+	  > $(FAULT_DIR)/power_breakdown_cut.log 2>&1
+	grep '^FAIL duckweed_rs idle: power table .*: unparsed line' $(FAULT_DIR)/power_breakdown_cut.log
 
 # ALL OWN CHECKS
 .PHONY: tile-checks checks
