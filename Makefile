@@ -78,10 +78,14 @@ $(TOP_BUMPS): $(BUILD_DIR)/duckweed_rs/eco/final.stamp scripts/bump_sources.py f
 signoff-layout: tile-gds tile-views top-eco $(TOP_BUMPS)
 
 SIGNOFF_STEPS := signoff-tile signoff-top netsim-tile netsim-top netsim-faults-tile netsim-faults-top flat-timing flat-timing-fault \
-  power-ratios slvt-share tile-clock-tree top-clock-tree check-faults
+  power-ratios power-breakdown slvt-share tile-clock-tree top-clock-tree check-faults
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a release run.
 SIGNOFF_FLAGS ?=
+
+# The six power and drop runs behind power-ratios take about 7 minutes each
+# and use two to four threads, so three go side by side.
+POWER_JOBS ?= 3
 .PHONY: signoff-tile signoff-top
 signoff-tile:
 	$(SIGNOFF) run signoff/rs_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -92,7 +96,8 @@ signoff: signoff-layout
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  case $$step in power-ratios) jobs="-j $(POWER_JOBS)";; *) jobs="";; esac; \
+	  $(MAKE) --no-print-directory $$jobs $$step || failed="$$failed $$step"; \
 	done; \
 	echo "failed steps:$${failed:- none}"; \
 	[ -z "$$failed" ]

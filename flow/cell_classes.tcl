@@ -74,6 +74,150 @@ proc net_class {kind name} {
   }
 }
 
+# UNITS
+# Registers, clock gates and ties keep the name of their unit. Every other
+# cell serves the units that its output reaches through cells without a
+# unit: register data pins, tile input pins and output ports. Scan pins
+# count as scan, so that the scan-enable tree and the hold buffers between
+# chain flops stay out of the units whose flops they pass. A cell that
+# also reaches functional pins counts for those alone, because the next
+# flop of a chain is only a side load on a functional net.
+set hierarchy_units {
+  u_dispatch "dispatch register and steering"
+  u_steer "dispatch register and steering"
+  u_store_table "store-status table"
+  u_wake_ports "wakeup and cancel fan-out"
+  u_credit "credit return"
+  u_counters "performance counters"
+  u_ahb_core "AHB-Lite slave"
+  u_ahb_slave "AHB-Lite slave"
+  u_fill_bus "fill bus"
+  u_reset "reset stages"
+  u_root_gate "clock tree and root gate"
+}
+
+proc is_sequential {master} {
+  regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC_DFF)} [$master getName]
+}
+
+proc own_unit {inst} {
+  global hierarchy_units
+  set name [$inst getName]
+  if {[string match clkbuf* $name] || [string match clkload* $name]} {
+    return "clock tree and root gate"
+  }
+  if {![regexp {^(u_[a-z0-9_]+)\.} $name -> hierarchy]} {
+    return ""
+  }
+  if {![dict exists $hierarchy_units $hierarchy]} {
+    error "cell classes: no unit for $hierarchy ($name)"
+  }
+  return [dict get $hierarchy_units $hierarchy]
+}
+
+proc tile_pin_unit {pin} {
+  switch -glob -- $pin {
+    alloc* - flush_* { return "dispatch register and steering" }
+    bcast_* - ext_* - cancel_* - stq_* { return "wakeup and cancel fan-out" }
+    core_rst_n { return "reset stages" }
+    core_clk { return "clock tree and root gate" }
+    scan_* - test_mode { return "scan" }
+    default { error "cell classes: no unit for tile pin $pin" }
+  }
+}
+
+proc port_unit {port} {
+  switch -glob -- $port {
+    credit_* { return "credit return" }
+    fill_out_* { return "fill bus" }
+    issue_* { return "issue outputs" }
+    ahb_* { return "AHB-Lite slave" }
+    scan_out* { return "scan" }
+    default { error "cell classes: no unit for output port $port" }
+  }
+}
+
+proc sink_units {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[$master isBlock]} {
+    return [list [tile_pin_unit $pin]]
+  }
+  set unit [own_unit $inst]
+  if {[is_sequential $master]} {
+    switch -- $pin {
+      SE - SI { return [list scan] }
+      CLK { return [list "clock tree and root gate"] }
+    }
+    if {$unit eq ""} {
+      error "cell classes: register [$inst getName] has no unit"
+    }
+  }
+  if {$unit ne ""} {
+    return [list $unit]
+  }
+  return [reached_units $inst]
+}
+
+# A cell met again before its own units are known closes a combinational
+# loop.
+proc reached_units {inst} {
+  global reached
+  set name [$inst getName]
+  if {[info exists reached($name)]} {
+    if {$reached($name) eq "pending"} {
+      error "cell classes: combinational loop through $name"
+    }
+    return $reached($name)
+  }
+  set reached($name) pending
+  set units {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend units [port_unit [$bterm getName]]
+      }
+    }
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal]} {
+        lappend units {*}[sink_units $sink]
+      }
+    }
+  }
+  set reached($name) [lsort -unique $units]
+}
+
+proc cell_units {inst class} {
+  switch -- $class {
+    "hardened tiles" { return [list "tile macros"] }
+    "fill and decap" - "taps and row ends" { return [list "fill, decap and taps"] }
+  }
+  set unit [own_unit $inst]
+  if {$unit ne ""} {
+    return [list $unit]
+  }
+  set units [reached_units $inst]
+  if {[llength $units] > 1} {
+    set units [lsearch -all -inline -exact -not $units scan]
+  }
+  if {![llength $units]} {
+    return [list unloaded]
+  }
+  return $units
+}
+
+# One line per instance when CLASS_TABLE names a file: name, class, units.
+# Names are written without the database's escapes, as the power reports
+# give them.
+if {[info exists ::env(CLASS_TABLE)]} {
+  set table [open $::env(CLASS_TABLE) w]
+}
+
 set counts [dict create]
 set total 0
 foreach inst [$block getInsts] {
@@ -112,6 +256,12 @@ foreach inst [$block getInsts] {
   }
   dict incr counts $class
   incr total
+  if {[info exists table]} {
+    puts $table [join [list [string map {\\ {}} $name] $class [join [cell_units $inst $class] ";"]] "\t"]
+  }
+}
+if {[info exists table]} {
+  close $table
 }
 
 set placed 0
