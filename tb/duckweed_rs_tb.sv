@@ -647,6 +647,397 @@ module duckweed_rs_tb;
     finish_run();
   endtask
 
+  // ISSUE LOG
+  // The directed cases below also judge issue_ from the design's own outputs, so that each expected cycle stands
+  // apart from the model.
+  int        issue_log_cycle [$];
+  int        issue_log_pipe [$];
+  bit [39:0] issue_log_uop [$];
+  bit [31:0] issue_log_mask [$];
+
+  task automatic log_ticks(int count);
+    for (int n = 0; n < count; n++) begin
+      tick();
+      for (int pipe = 0; pipe < 8; pipe++) begin
+        if (env.last_out.issue_valid[pipe] === 1'b1) begin
+          issue_log_cycle.push_back(env.core_cycle);
+          issue_log_pipe.push_back(pipe);
+          issue_log_uop.push_back(env.last_out.issue_uop[40 * pipe +: 40]);
+          issue_log_mask.push_back(env.last_out.issue_mask[32 * pipe +: 32]);
+        end
+      end
+    end
+  endtask
+
+  task automatic settle_and_clear();
+    while (!env.settled()) tick();
+    issue_log_cycle.delete();
+    issue_log_pipe.delete();
+    issue_log_uop.delete();
+    issue_log_mask.delete();
+  endtask
+
+  function automatic string cycle_list(int first, int second);
+    if (first < 0) return " none";
+    if (second < 0) return $sformatf(" %0d", first);
+    return $sformatf(" %0d %0d", first, second);
+  endfunction
+
+  // the micro-op is on issue_ of its pipe in exactly these cycles, and never for -1
+  function automatic void expect_issues(string name, int pipe, bit [39:0] uop, int first, int second = -1);
+    string seen;
+    int    count;
+    bit    good;
+    seen = "";
+    count = 0;
+    good = 1'b1;
+    foreach (issue_log_uop[n]) begin
+      if (issue_log_uop[n] == uop) begin
+        seen = {seen, $sformatf(" %0d", issue_log_cycle[n])};
+        if (issue_log_pipe[n] != pipe) good = 1'b0;
+        if (count == 0 && issue_log_cycle[n] != first) good = 1'b0;
+        if (count == 1 && issue_log_cycle[n] != second) good = 1'b0;
+        count++;
+      end
+    end
+    if (count != (first < 0 ? 0 : (second < 0 ? 1 : 2))) good = 1'b0;
+    if (!good) begin
+      env.fail($sformatf("%s on issue_ in cycles%s, expected%s on pipe %0d", name, count == 0 ? " none" : seen,
+                         cycle_list(first, second), pipe));
+    end
+  endfunction
+
+  function automatic void expect_mask(string name, bit [39:0] uop, int cycle, bit [31:0] mask);
+    foreach (issue_log_uop[n]) begin
+      if (issue_log_uop[n] == uop && issue_log_cycle[n] == cycle) begin
+        if (issue_log_mask[n] != mask) begin
+          env.fail($sformatf("%s issued in cycle %0d with mask %h, expected %h", name, cycle, issue_log_mask[n], mask));
+        end
+        return;
+      end
+    end
+    env.fail($sformatf("%s not on issue_ in cycle %0d", name, cycle));
+  endfunction
+
+  function automatic int put_missing_load(int queue, int delay);
+    int tag;
+    tag = env.put_op(queue, 1, 1'b1);
+    env.force_miss[tag] = 1'b1;
+    env.forced_delay[tag] = delay;
+    return tag;
+  endfunction
+
+  // micro-op that reads one source and names a tag in the other, which it does not use
+  function automatic bit [39:0] put_unused(int queue, int tag, int used, bit first_unused);
+    if (first_unused) void'(env.put_op(queue, 0, 1'b0, tag, used));
+    else void'(env.put_op(queue, 0, 1'b0, used, tag));
+    env.mark_unused(first_unused ? 1 : 2);
+    return env.last_uop();
+  endfunction
+
+  // UNUSED SOURCES, REUSED TAGS AND REUSED ENTRIES
+  // A source sent ready still compares its tag field with every broadcast. When the field names a load L that
+  // misses, the source takes L's mask, loses its ready bit in the apply cycle and waits for L's wake_.
+  task automatic unused_source_case(int variant, bit first_unused, bit same_tile);
+    int        queue_load;
+    int        queue_user;
+    int        tag;
+    int        gate;
+    int        other;
+    int        dispatch;
+    bit [9:0]  load_age;
+    bit [39:0] user;
+    string     name;
+    queue_load = 2;
+    queue_user = same_tile ? 2 : 5;
+    name = $sformatf("micro-op with unused source %0d, case %0d in queue %0d", first_unused ? 1 : 2, variant, queue_user);
+    settle_and_clear();
+    case (variant)
+
+      // granted in the broadcast cycle, so the mask reaches the entry after its grant
+      0: begin
+        tag = put_missing_load(queue_load, 8);
+        if (same_tile) user = put_unused(queue_user, tag, 0, first_unused);
+        log_ticks(1);
+        dispatch = env.core_cycle;
+        if (!same_tile) user = put_unused(queue_user, tag, 0, first_unused);
+        log_ticks(24);
+        expect_issues(name, queue_user, user, dispatch + 4, dispatch + 14);
+        expect_mask(name, user, dispatch + 4, 32'b0);
+      end
+
+      // captured at allocation
+      1: begin
+        tag = put_missing_load(queue_load, 8);
+        log_ticks(2);
+        dispatch = env.core_cycle - 1;
+        user = put_unused(queue_user, tag, 0, first_unused);
+        log_ticks(24);
+        expect_issues(name, queue_user, user, dispatch + 5, dispatch + 14);
+        expect_mask(name, user, dispatch + 5, 32'(1) << queue_load);
+      end
+
+      // other source woken between the apply cycle and L's wake_
+      2: begin
+        gate = env.take_tag();
+        tag = put_missing_load(queue_load, 8);
+        user = put_unused(queue_user, tag, gate, first_unused);
+        log_ticks(1);
+        dispatch = env.core_cycle;
+        log_ticks(8);
+        env.wake_gate(gate);
+        log_ticks(20);
+        expect_issues(name, queue_user, user, dispatch + 14);
+      end
+
+      // issued behind a load on pipe 1 that hits
+      3: begin
+        tag = env.take_tag();
+        other = env.put_op(1, 1, 1'b1);
+        user = put_unused(queue_user, tag, other, first_unused);
+        log_ticks(3);
+        env.put_load_on_tag(queue_load, tag);
+        env.force_miss[tag] = 1'b1;
+        env.forced_delay[tag] = 8;
+        log_ticks(1);
+        dispatch = env.core_cycle;
+        log_ticks(24);
+        expect_issues(name, queue_user, user, dispatch + 2, dispatch + 14);
+        expect_mask(name, user, dispatch + 2, 32'(1) << 1);
+        env.drop_ref(tag);
+      end
+
+      // No wake_ follows a flushed load, so the older micro-op waits for the next wake_ on the tag.
+      default: begin
+        gate = env.take_tag();
+        tag = env.take_tag();
+        user = put_unused(queue_user, tag, gate, first_unused);
+        load_age = env.coming_age();
+        env.put_load_on_tag(queue_load, tag);
+        env.force_miss[tag] = 1'b1;
+        env.forced_delay[tag] = 8;
+        log_ticks(1);
+        dispatch = env.core_cycle;
+        log_ticks(8);
+        env.put_flush(load_age);
+        log_ticks(3);
+        env.wake_gate(gate);
+        log_ticks(4);
+        env.wake_gate(tag);
+        log_ticks(20);
+        expect_issues(name, queue_user, user, dispatch + 19);
+      end
+    endcase
+  endtask
+
+  // Rename gives a tag to a new load while readers of its old value are still queued. Issued readers in another
+  // load's shadow take the new load's broadcast, so its miss re-arms them, and readers that have left stay gone.
+  task automatic reused_tag_case();
+    int        tag;
+    int        other;
+    int        first;
+    int        dispatch;
+    bit [39:0] old_load;
+    bit [39:0] other_load;
+    bit [39:0] new_load;
+    bit [39:0] reader_freed;
+    bit [39:0] reader_shadow;
+    bit [39:0] reader_shadow_here;
+    bit [39:0] bystander;
+    bit [39:0] reader_gone;
+    bit [39:0] reader_leaving;
+    bit [39:0] dependent;
+    settle_and_clear();
+    env.hit_delay_low = 3;
+    env.hit_delay_high = 3;
+
+    // old value of the tag, read once
+    tag = env.put_op(0, 1, 1'b1);
+    old_load = env.last_uop();
+    env.add_ref(tag);
+    void'(env.put_op(2, 0, 1'b0, tag));
+    reader_freed = env.last_uop();
+    log_ticks(1);
+    first = env.core_cycle;
+    log_ticks(12);
+
+    // readers of the old value behind load U on pipe 1
+    other = env.put_op(1, 1, 1'b1);
+    other_load = env.last_uop();
+    void'(env.put_op(2, 0, 1'b0, tag, other));
+    reader_shadow = env.last_uop();
+    void'(env.put_op(4, 0, 1'b0, other, tag));
+    reader_shadow_here = env.last_uop();
+    void'(env.put_op(3, 0, 1'b0, other));
+    bystander = env.last_uop();
+    log_ticks(1);
+    dispatch = env.core_cycle;
+    void'(env.put_op(6, 0, 1'b0, tag));
+    reader_gone = env.last_uop();
+    log_ticks(2);
+
+    // the tag given again to a missing load on pipe 4, after one more reader of the old value in its group
+    void'(env.put_op(6, 0, 1'b0, tag));
+    reader_leaving = env.last_uop();
+    env.put_load_on_tag(4, tag);
+    new_load = env.last_uop();
+    env.force_miss[tag] = 1'b1;
+    env.forced_delay[tag] = 8;
+    void'(env.put_op(5, 0, 1'b0, tag));
+    dependent = env.last_uop();
+    log_ticks(30);
+
+    expect_issues("load of the old value", 0, old_load, first + 3);
+    expect_issues("freed reader of the old value", 2, reader_freed, first + 5);
+    expect_issues("load U", 1, other_load, dispatch + 3);
+    expect_issues("reader of the old value in U's shadow", 2, reader_shadow, dispatch + 5, dispatch + 17);
+    expect_mask("reader of the old value in U's shadow", reader_shadow, dispatch + 5, 32'(1) << 1);
+    expect_issues("reader of the old value in the new load's tile", 4, reader_shadow_here, dispatch + 5, dispatch + 17);
+    expect_issues("reader of U alone", 3, bystander, dispatch + 5);
+    expect_issues("reader of the old value freed before the broadcast", 6, reader_gone, dispatch + 4);
+    expect_issues("reader of the old value leaving in the broadcast cycle", 6, reader_leaving, dispatch + 6);
+    expect_issues("load of the new value", 4, new_load, dispatch + 6);
+    expect_issues("reader of the new value", 5, dependent, dispatch + 8, dispatch + 17);
+    expect_mask("reader of the new value", dependent, dispatch + 8, 32'(1) << 4);
+    env.drop_ref(tag);
+    env.hit_delay_low = 3;
+    env.hit_delay_high = 5;
+  endtask
+
+  // Entries 0 to 3 of queue 6 hold dependents of a missing load, a flush removes them before the load's apply
+  // cycle, and new micro-ops take the same entries in the two cycles up to and including the apply cycle.
+  task automatic flushed_entries_case();
+    int        tag;
+    int        gate;
+    int        dispatch;
+    bit [9:0]  flush_age;
+    bit [39:0] load;
+    bit [39:0] removed [4];
+    bit [39:0] fresh [4];
+    settle_and_clear();
+
+    // four dependents woken by the load's broadcast
+    tag = put_missing_load(0, 8);
+    load = env.last_uop();
+    flush_age = env.coming_age();
+    for (int n = 0; n < 4; n++) begin
+      void'(env.put_op(6, 0, 1'b0, tag));
+      removed[n] = env.last_uop();
+      if (n == 1) begin
+        log_ticks(1);
+        dispatch = env.core_cycle;
+      end
+    end
+    log_ticks(4);
+
+    // flush acting in the grant cycle of the third one
+    env.put_flush(flush_age);
+    log_ticks(1);
+
+    // one ready, one on the load's tag, one with the tag unused, one on a gate
+    gate = env.take_tag();
+    void'(env.put_op(6, 0, 1'b0));
+    fresh[0] = env.last_uop();
+    void'(env.put_op(6, 0, 1'b0, tag));
+    fresh[1] = env.last_uop();
+    log_ticks(1);
+    void'(env.put_op(6, 0, 1'b0, tag));
+    env.mark_unused(1);
+    fresh[2] = env.last_uop();
+    void'(env.put_op(6, 0, 1'b0, 0, gate));
+    fresh[3] = env.last_uop();
+    log_ticks(9);
+    env.wake_gate(gate);
+    log_ticks(20);
+
+    expect_issues("load of the flushed dependents", 0, load, dispatch + 3);
+    expect_issues("flushed dependent 0", 6, removed[0], dispatch + 5);
+    expect_mask("flushed dependent 0", removed[0], dispatch + 5, 32'h0000_0001);
+    expect_issues("flushed dependent 1", 6, removed[1], dispatch + 6);
+    expect_mask("flushed dependent 1", removed[1], dispatch + 6, 32'h0000_0100);
+    expect_issues("flushed dependent 2", 6, removed[2], -1);
+    expect_issues("flushed dependent 3", 6, removed[3], -1);
+    expect_issues("ready micro-op in a flushed entry", 6, fresh[0], dispatch + 9);
+    expect_issues("dependent in a flushed entry", 6, fresh[1], dispatch + 14);
+    expect_issues("unused source in a flushed entry", 6, fresh[2], dispatch + 10);
+    expect_issues("gated micro-op in a flushed entry", 6, fresh[3], dispatch + 19);
+  endtask
+
+  // Entries 0 to 3 of queue 7 leave one a cycle and are written again at once, while entries 4 to 7 wait on a
+  // gate. The old occupants name a tag in an unused source, and a load on that tag broadcasts and misses around the
+  // new writes.
+  task automatic reused_entries_case();
+    int        hold;
+    int        gate;
+    int        late_gate;
+    int        tag;
+    int        start;
+    bit [39:0] load;
+    bit [39:0] old [4];
+    bit [39:0] waiting [4];
+    bit [39:0] fresh [4];
+    settle_and_clear();
+    hold = env.take_tag();
+    gate = env.take_tag();
+    late_gate = env.take_tag();
+    tag = env.take_tag();
+
+    // entries 0 to 3, then 4 to 7
+    for (int n = 0; n < 4; n++) begin
+      void'(env.put_op(7, 0, 1'b0, hold, tag));
+      env.mark_unused(2);
+      old[n] = env.last_uop();
+      if (n % 2 == 1) log_ticks(1);
+    end
+    for (int n = 0; n < 4; n++) begin
+      void'(env.put_op(7, 0, 1'b0, gate));
+      waiting[n] = env.last_uop();
+      if (n % 2 == 1) log_ticks(1);
+    end
+    log_ticks(4);
+
+    // old occupants on issue_ from start + 3, one a cycle
+    env.wake_gate(hold);
+    log_ticks(1);
+    start = env.core_cycle;
+    log_ticks(2);
+
+    // load on the tag, granted in start + 5, and one new micro-op a cycle into entries 0 to 3
+    env.put_load_on_tag(0, tag);
+    load = env.last_uop();
+    env.force_miss[tag] = 1'b1;
+    env.forced_delay[tag] = 6;
+    void'(env.put_op(7, 0, 1'b0, late_gate));
+    fresh[0] = env.last_uop();
+    log_ticks(1);
+    void'(env.put_op(7, 0, 1'b0));
+    fresh[1] = env.last_uop();
+    log_ticks(1);
+    void'(env.put_op(7, 0, 1'b0, tag));
+    fresh[2] = env.last_uop();
+    log_ticks(1);
+    void'(env.put_op(7, 0, 1'b0, tag));
+    fresh[3] = env.last_uop();
+    log_ticks(15);
+
+    // both gates together: the four older entries go first
+    env.wake_gate(gate);
+    env.wake_gate(late_gate);
+    log_ticks(20);
+
+    for (int n = 0; n < 4; n++) begin
+      expect_issues($sformatf("old occupant of entry %0d", n), 7, old[n], start + 3 + n);
+      expect_issues($sformatf("micro-op waiting in entry %0d", 4 + n), 7, waiting[n], start + 24 + n);
+    end
+    expect_issues("load on the old occupants' unused tag", 0, load, start + 6);
+    expect_issues("new gated micro-op in entry 0", 7, fresh[0], start + 28);
+    expect_issues("new ready micro-op in entry 1", 7, fresh[1], start + 7);
+    expect_issues("dependent allocated in the broadcast cycle in entry 2", 7, fresh[2], start + 8, start + 15);
+    expect_mask("dependent allocated in the broadcast cycle in entry 2", fresh[2], start + 8, 32'h0000_0001);
+    expect_issues("dependent dispatched in the broadcast cycle in entry 3", 7, fresh[3], start + 16);
+    env.drop_ref(tag);
+  endtask
+
   // CANCEL
   task automatic run_cancel();
     int gate;
@@ -712,6 +1103,16 @@ module duckweed_rs_tb;
     tick();
     ticks(30);
 
+    // unused sources, a reused tag and reused entries
+    for (int variant = 0; variant < 4; variant++) begin
+      for (int form = 0; form < 4; form++) unused_source_case(variant, form % 2 == 1, form / 2 == 1);
+    end
+    unused_source_case(4, 1'b0, 1'b0);
+    unused_source_case(4, 1'b1, 1'b1);
+    reused_tag_case();
+    flushed_entries_case();
+    reused_entries_case();
+
     // random traffic with frequent misses
     env.auto_dispatch = 1'b1;
     env.depend_percent = 60;
@@ -732,6 +1133,7 @@ module duckweed_rs_tb;
     env.require_seen(SEEN_GRANT_CANCELLED, "grant stopped by a cancel");
     env.require_seen(SEEN_WAKE_AND_KILL, "wake_ and cancel on one source");
     env.require_seen(SEEN_ALLOC_CAST, "broadcast caught at allocation");
+    env.require_seen(SEEN_RECAPTURE, "broadcast caught by a ready source");
     finish_run();
   endtask
 

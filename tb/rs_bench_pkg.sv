@@ -1089,6 +1089,36 @@ package rs_bench_pkg;
       directed_pending = 1'b1;
     endfunction
 
+    // Rename sends a source that names no register ready, whatever its tag field holds.
+    function void mark_unused(int source);
+      slot_t slot;
+      slot = directed_slot[directed_slot.size() - 1];
+      if (source == 1) slot.src1_ready = 1'b1;
+      else slot.src2_ready = 1'b1;
+      directed_slot[directed_slot.size() - 1] = slot;
+    endfunction
+
+    function bit [39:0] last_uop();
+      return directed_slot[directed_slot.size() - 1].uop;
+    endfunction
+
+    // age that the next directed slot will take
+    function bit [9:0] coming_age();
+      return (directed_flush ? directed_flush_age : next_age) + 10'(directed_slot.size());
+    endfunction
+
+    // directed load on a tag that rename gives out again; the tag is not ready until this load's own wake_
+    function void put_load_on_tag(int queue, int tag);
+      slot_t slot;
+      slot = make_slot(queue, 1, 1'b0, 0, 0, 1'b0, -1);
+      slot.dest_valid = 1'b1;
+      slot.dest_tag = 8'(tag);
+      add_ref(tag);
+      tag_avail[tag] = 1'b0;
+      directed_slot.push_back(slot);
+      directed_pending = 1'b1;
+    endfunction
+
     function bit [6:0] last_store_pointer(int back);
       return store_next - 7'd1 - 7'(back);
     endfunction
