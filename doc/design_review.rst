@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Findings R1 to
 R11 come from that review. A second review of the same kind followed once
 the pipeline, the resets and the gating were worked out cycle by cycle, and
-gave S1 to S6. W1 was found while the specification was written. Every
+gave S1 to S6. W1 was found while the specification was written, and W2 by the
+testbench's cases for unused sources and tags given again, after the
+release of 1.0. Every
 finding was fixed in the plan, and the fixes are part of the specification
 and the Duckweed-RS interface. Later work that changes the architecture is
 reviewed in the same way and added here.
@@ -253,6 +255,25 @@ sign-off runs).
        broadcast on its tag; message model
      - ``test=flush`` passes. The message model fails without the rule
        (the same case, found independently) and passes with it.
+
+   * - W2
+     - A micro-op reads one source and sends the other ready with a tag
+       field that names a younger load L. The ready source takes L's
+       broadcast, L misses and is flushed, and no ``wake_`` comes for a
+       flushed load, so the micro-op waits for the next load on that tag.
+       In the same way, a tag given again while an old reader is issued in
+       another load's shadow re-arms that reader on the new load's miss,
+       and it issues again with the new value.
+     - serious
+     - Two rules for rename in the interface: an unused source's tag field
+       names no load that may still be granted, and a tag is given again
+       only after every reader of its old value has left the block or was
+       removed by a flush. The RTL is unchanged.
+     - ``test=cancel`` with unused sources on a missing load (five timings,
+       either source, same and other tile), readers of a tag given again,
+       and entries written again around a missing load
+     - ``test=cancel`` passes in both simulators at commit 13bc582, with
+       the issue cycles that the interface gives.
 
 Two points were noted without change.
 

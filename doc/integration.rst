@@ -261,7 +261,11 @@ Rename owns the credits of the eight queues.
 * Rename sends a slot only with a credit, and at most two slots to one
   queue in a cycle. Slot order is program order.
 * Source ready bits cover every ``wake_`` up to the cycle before dispatch.
-  A source that names no register is sent ready.
+  A source that names no register is sent ready, with a tag field that
+  names no load that may still be granted.
+* A tag is given to a new destination only after every micro-op that read
+  its old value has left the block or was removed by a flush. Freeing a
+  tag when the next writer of its register retires meets this.
 * A flush carries the age of the oldest micro-op to remove. Slots sent with
   the flush are the first of the correct path.
 * Fewer than 512 memory micro-ops are live between dispatch and retire.
@@ -673,6 +677,111 @@ partial case from above. The block's drop is the sum of the two levels'.
 The top's worst cells at full load sit in the middle channel, the VDD one
 at its north end under the clock's entry and the VSS one between the north
 tiles (Run 09, layout J).
+
+Where the top's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` splits the top's own power cell by cell, from the
+instance tables of the same full-load and idle power runs, so activity and
+parasitics are sign-off's. A cell takes its unit from its name where
+synthesis kept one (registers, clock gates). Every other cell, repair and
+hold buffers included, serves the units whose registers, tile input pins or
+output ports its output reaches, and a cell that reaches several units is
+split evenly between them. Cells that reach only scan pins count as scan.
+The sums equal sign-off's internal, switching and leakage figures of the
+top's cells. Figures are from Run 10 on layout J.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 14 12 14
+
+   * - unit
+     - cells
+     - full load (mW)
+     - share
+     - idle (mW)
+   * - dispatch register and steering
+     - 21,800
+     - 9.018
+     - 36.6%
+     - 0.257
+   * - fill-bus stages
+     - 7,886
+     - 4.789
+     - 19.4%
+     - 2.929
+   * - wakeup and cancel fan-out
+     - 4,569
+     - 3.544
+     - 14.4%
+     - 0.816
+   * - tile outputs to the ``issue_`` ports
+     - 5,436
+     - 3.183
+     - 12.9%
+     - 0.059
+   * - clock tree and root gate
+     - 594
+     - 2.590
+     - 10.5%
+     - 1.375
+   * - store-status table
+     - 10,909
+     - 1.076
+     - 4.4%
+     - 0.288
+   * - performance counters
+     - 4,142
+     - 0.168
+     - 0.7%
+     - 0.135
+   * - credit return
+     - 1,162
+     - 0.090
+     - 0.4%
+     - 0.090
+   * - scan
+     - 1,772
+     - 0.084
+     - 0.3%
+     - 0.028
+   * - AHB-Lite port
+     - 1,430
+     - 0.078
+     - 0.3%
+     - 0.078
+   * - reset stages
+     - 30
+     - 0.009
+     - 0.0%
+     - 0.009
+   * - top cells
+     - 59,731
+     - 24.628
+     - 100%
+     - 6.063
+
+Cell counts of units are the placed cells without fill, decap, taps and
+tiles, and hold the shared cells' fractions (the store-status table's
+lookups feed the tiles' barrier inputs, so 2,491 cells are half dispatch
+and half store-status table). Two full adders with no load reach no unit.
+By class, timing and slew repair buffers take 55% of the top's full-load
+power (top logic 7.893 mW, fill bus 2.970, tile outputs 2.599, other
+inputs 0.142), synthesized logic 3.961, the clock tree 2.588, the grant
+chains 1.798, output port buffers 0.982, hold buffers 0.926, restructured
+logic 0.495 and input port buffers 0.273 mW.
+
+* At full load, 5.9 of the dispatch unit's 9.0 mW are repair buffers on
+  the allocation buses to the tiles.
+* At idle the fill bus takes 2.9 of the top's 6.1 mW. The idle run keeps
+  a fill beat on the bus in 30% of cycles (50% at full load), and the
+  fill stages are not behind the root gate. The clock tree is next at
+  1.4 mW.
+* The 1,320 SLVT buffers of the grant chains leak 0.096 mW at full load,
+  a quarter of the top's leakage.
+* Sign-off's clock figure (2.678 mW at full load, 1.438 at idle) is the
+  clock tree with the 132 clock gates, which the table counts in their
+  units.
 
 Power grid
 ----------

@@ -144,7 +144,16 @@ Slot order is program order: slot 0 is oldest.
      - age tag of the oldest micro-op to remove
 
 Rename must send at most two slots to one queue in a cycle, and each only
-with a credit. A source that names no register is sent ready.
+with a credit. A source that names no register is sent ready, and its tag
+field must not name the destination of a load that may still be granted
+(a tag that rename never gives to a load will do). Every source compares
+its tag field with the broadcasts, ready or not, so such a source would
+take the load's mask and lose its ready bit on the load's miss. If that
+load is then flushed, no ``wake_`` follows and the micro-op waits for the
+next load on the tag. Rename gives a tag to a new destination only after
+every micro-op that read its old value has left the block or was removed
+by a flush. Otherwise a reader still issued in a shadow would take the new
+load's broadcast and issue again after its miss, with the new value.
 
 Credits (north edge)
 --------------------
