@@ -3,7 +3,7 @@ import math
 import sys
 from pathlib import Path
 
-from power_ratios import RUN, Unusable, check_items, figure, read_report
+from power_ratios import Unusable, figure, power_report, report_layouts
 
 WORKLOADS = {"workload": "full load", "idle": "idle"}
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
@@ -61,16 +61,7 @@ def read_run(prefix, workload):
     # tiles at macro_mw, and the internal, switching and leakage figures
     # hold the top's cells alone.
     where = f"duckweed_rs {workload}"
-    report = read_report(f"{prefix}-{workload}/report.json")
-    items = check_items(report, "power", where)
-    for item in items:
-        if item["name"] == "annotated" or item["name"].startswith("period/"):
-            if item["status"] != "pass":
-                raise Unusable(f"{where}: power {item['name']} is not met, so the figure is not valid: {item['text']}")
-    total = [item for item in items if item["name"] == "total"]
-    found = RUN.search(total[0]["text"]) if total else None
-    if not found or found.group(1) != f"test={workload}":
-        raise Unusable(f"{where}: power was not measured on the run test={workload}")
+    report = power_report(f"{prefix}-{workload}/report.json", workload, where)
     power = read_power(f"{prefix}-{workload}/power/instances.tsv", where)
 
     expected = [figure(report, name, where) for name in PARTS]
@@ -80,10 +71,7 @@ def read_run(prefix, workload):
         summed = sum(values[column] for values in power.values())
         if abs(summed - value) > TOLERANCE * abs(value):
             raise Unusable(f"{where}: the power table adds up to {summed:.4f} mW against {name} {value:.4f} mW")
-    layouts = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
-    if not layouts:
-        raise Unusable(f"{where}: the report names no layout")
-    return power, layouts
+    return power, report_layouts(report, where)
 
 
 def split_power(classes, power, workload):

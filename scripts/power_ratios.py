@@ -50,21 +50,33 @@ def figure(report, name, where):
     return float(value)
 
 
+def power_report(path, workload, where):
+    report = read_report(path)
+    items = check_items(report, "power", where)
+    for item in items:
+        if item["name"] == "annotated" or item["name"].startswith("period/"):
+            if item["status"] != "pass":
+                raise Unusable(f"{where}: power {item['name']} is not met, so the figure is not valid: {item['text']}")
+    total = [item for item in items if item["name"] == "total"]
+    found = RUN.search(total[0]["text"]) if total else None
+    if not found:
+        raise Unusable(f"{where}: power names no run")
+    if found.group(1) != f"test={workload}":
+        raise Unusable(f"{where}: power was measured on the run {found.group(1)}, not test={workload}")
+    return report
+
+
+def report_layouts(report, where):
+    layouts = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
+    if not layouts:
+        raise Unusable(f"{where}: the report names no layout")
+    return layouts
+
+
 class Run:
     def __init__(self, level, workload, path):
         where = f"{level} {workload}"
-        report = read_report(path)
-        items = check_items(report, "power", where)
-        for item in items:
-            if item["name"] == "annotated" or item["name"].startswith("period/"):
-                if item["status"] != "pass":
-                    raise Unusable(f"{where}: power {item['name']} is not met, so the figure is not valid: {item['text']}")
-        total = [item for item in items if item["name"] == "total"]
-        found = RUN.search(total[0]["text"]) if total else None
-        if not found:
-            raise Unusable(f"{where}: power names no run")
-        if found.group(1) != f"test={workload}":
-            raise Unusable(f"{where}: power was measured on the run {found.group(1)}, not test={workload}")
+        report = power_report(path, workload, where)
         self.power = figure(report, "power_mw", where)
         self.macro = figure(report, "macro_power_mw", where)
         groups = sum(figure(report, name, where) for name in GROUPS)
@@ -80,10 +92,7 @@ class Run:
             self.drops[item["name"][5:]] = (float(drop.group(1)), float(drop.group(2)), float(drop.group(3)))
         if not self.drops:
             raise Unusable(f"{where}: ir gives no drop for any net")
-        layouts = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
-        if not layouts:
-            raise Unusable(f"{where}: the report names no layout")
-        self.layout = layouts
+        self.layout = report_layouts(report, where)
 
 
 def read_level(level, prefix):
