@@ -1,0 +1,84 @@
+Releases
+========
+
+Each release of the block is listed here with the commit it was made
+from, the run its figures come from, the verdicts of sign-off at both
+levels and what it left open. The layouts of a release are those that
+``make signoff`` builds from its commit, so a release can be rebuilt from
+the commit alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - figures
+     - ``rs_tile``
+     - ``duckweed_rs``
+   * - 1.0
+     - layouts and sign-off b88d4c7, sign-off record a1e35d4, documents
+       dd6976e
+     - run 09
+     - SIGNOFF PASS, 27 passed (release run 28 passed, at b88d4c7)
+     - SIGNOFF PASS, 29 passed (release run 30 passed, at a1e35d4)
+   * - 1.0.1
+     - 7fd79c5 (layouts of b88d4c7, unchanged)
+     - runs 09 and 10
+     - SIGNOFF PASS, release run 28 passed
+     - SIGNOFF PASS, release run 30 passed
+
+Release 1.0
+-----------
+
+The first release of the full design. One ``make signoff`` of a clean
+checkout at b88d4c7 into an empty build folder built both layouts (the
+top's layout J after its ECO) and ended with no failed step. Its sign-off
+record was committed as a1e35d4, and ``signoff run --release`` passed at
+both levels on the same checkout. The commits after a1e35d4 up to dd6976e
+change only documents and run records.
+
+Figures of the release: tile setup +4.9 ps at SS and hold +6.7 ps at FF;
+top setup +20.8 ps and hold +6.1 ps; flat timing across the hierarchy
++3.5 ps setup at SS and +5.7 ps hold at FF; idle 9.3% and partial load
+30.2% of 76.997 mW; static drop 1.35% and 1.50% at the top, 0.18% and
+0.20% in the tile; SLVT 25.6% of cells.
+
+Left open in 1.0:
+
+* the tile's mutant survivor 91, not taken up, and the top's survivors 94
+  and 101, listed without an effect at the ports;
+* flat setup margin at SS of +3.5 ps on the grant broadcasts from
+  ``u_tile7`` to ``u_tile0``;
+* tile timing views handed on without derates, and the tile Liberty
+  written from the layout flow's own extraction;
+* the checks that sign-off leaves out or does not judge, as listed in the
+  README under Open items.
+
+Release 1.0.1
+-------------
+
+A release of tests, check scripts and documents on the layouts of 1.0. The
+RTL and every layout script are unchanged, so the layouts and their
+sign-off figures are run 09's. Its release runs were made on a clean
+checkout of 7fd79c5, with the build's layouts from run 09, and gave the
+same figures: tile setup +4.9 ps and hold +6.7 ps, top setup +20.8 ps and
+hold +6.1 ps, 0 judged DRC markers at either level.
+
+What changed:
+
+* the testbench's cancel run checks unused sources, tags given again and
+  entries written again around a missing load, cycle by cycle at
+  ``issue_``; the tile's survivor 91 stays, with the argument in run 10
+  that it has no effect at the ports;
+* two rules for rename in the interface (review finding W2);
+* the top's power at full load and idle by cell class and by unit
+  (``make power-breakdown``, in the integration notes under Power);
+* ``make signoff`` runs its six power and drop runs three at a time;
+* the README lists what is open, and this record lists the releases.
+
+Left open in 1.0.1: survivors 91, 94 and 101; no detection of a breach of
+the rename rules; flat setup margin at SS of +3.5 ps (``u_tile7`` to
+``u_tile0``) and +4.6 ps (``u_dispatch`` to ``u_tile4``); tile views
+without derates and the tile Liberty from the layout flow's extraction;
+and the checks that sign-off leaves out or does not judge, as listed in
+the README under Open items.

@@ -17,21 +17,25 @@ The floorplan of the routed top after its ECO (run 09, layout J) is drawn
 to scale from its DEF by `make picture`. The grey areas are the top's own
 cells.
 
-**Status: signed off, release 1.0.** Both levels pass their whole
-sign-off from one `make signoff` of a clean checkout (`SIGNOFF PASS
-rs_tile`, `SIGNOFF PASS duckweed_rs`, run 09), every own script passes,
-flat timing across the hierarchy included, and `signoff run --release`
-passes at both levels on the same checkout. Nothing is pending, so
-`signoff/pending` is removed. The RTL is frozen (see the specification,
-RTL freeze).
+**Status: signed off, release 1.0.1 (commit 7fd79c5).** Both levels
+pass their whole sign-off from one `make signoff` of a clean checkout
+(`SIGNOFF PASS rs_tile`, `SIGNOFF PASS duckweed_rs`, run 09), every own
+script passes, flat timing across the hierarchy included, and `signoff run
+--release` passes at both levels on a clean checkout of that commit
+(run 10). Nothing is pending, so
+`signoff/pending` is removed; what is still open or was left out is listed
+below under Open items. The RTL is frozen (see the specification, RTL
+freeze). Every release, with its commit, run and verdicts, is listed in the
+release record (Releases, under `doc/`).
 
 ## Targets and results
 
 Figures come from run 09 (`runs/09-flat-closure-release.rst`): one
 `make signoff` on a clean checkout at commit b88d4c7, with
 `SIGNOFF_FLAGS=--record`, which built both layouts into an empty build
-folder, and the release runs on the same checkout (the tile's at b88d4c7,
-the top's at a1e35d4, which adds only the sign-off record).
+folder. Release 1.0.1 changed tests, check scripts and documents only, so
+its layouts are the same; its bench, coverage and mutant figures and its
+release runs come from run 10 (`runs/10-release-1.0.1.rst`).
 `runs/runs.csv` gives the commit of every layout. Timing is sign-off's, at
 SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold, with extracted
 parasitics, 5% derates and 32 ps and 8 ps of uncertainty, unless the row
@@ -39,14 +43,14 @@ says otherwise.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS at both levels | `SIGNOFF PASS rs_tile` (27 passed; 28 in the release run), `SIGNOFF PASS duckweed_rs` (29 passed; 30 in the release run) | 09 |
+| sign-off verdict | SIGNOFF PASS at both levels | `SIGNOFF PASS rs_tile` (27 passed; 28 in the release runs), `SIGNOFF PASS duckweed_rs` (29 passed; 30 in the release runs) | 09, 10 |
 | core clock, tile | 937.5 MHz (1066.67 ps), setup and hold | setup +4.9 ps (SS), hold +6.7 ps (FF); clock skew 17.0 ps | 09 |
 | core clock, top | 937.5 MHz, setup and hold | setup +20.8 ps (SS), hold +6.1 ps (FF), both modes at SS, TT and FF; tile clock pins within 10.3 ps | 09 |
 | flat timing, top with eight tiles (own script) | no violation | SS setup +3.5 ps, SS hold +13.5 ps, FF hold +5.7 ps | 09 |
 | issue rate, dependence-free stream | at least 1.0 per pipe per cycle | 1.000 | 09 |
 | dispatch to earliest issue | at most 6 cycles | 3 | 09 |
 | wakeup loop | exactly 2 cycles | 2 | 09 |
-| testbench, coverage, mutants | all runs pass, 90% lines and branches | 12 of 12 runs; 100% lines and branches at both levels; mutants 100% and 90% (top), 100% and 95% (tile) | 09 |
+| testbench, coverage, mutants | all runs pass, 90% lines and branches | 12 of 12 runs; 100% lines and branches at both levels; mutants 100% and 90% (top), 100% and 95% (tile) | 10 |
 | cells per tile | about 23,000 (ceiling 46,000) | 22,404 synthesized at DEPTH 16, 27,415 placed | 09 |
 | cells of the top | about 16,000 (ceiling 32,000) | 24,688 synthesized, 59,731 placed | 09 |
 | tile shape | 1:2.2 to 1:2.5 at 52% | 54.864 x 122.040 um, 1:2.224, 52% at floorplan | 07 |
@@ -60,6 +64,27 @@ says otherwise.
 | scan (own script) | full scan, every chain shifts | 20 chains, all shift; the two core-reset synchronizer flops are the only flops without scan | 09 |
 | reset from unknown (own script) | no control output unknown | pass at both levels | 09 |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written; timed from the views folder alone, both levels equal sign-off's worst setup and hold; the top's Liberty lies within 3.7 ps of flat timing at every port | 09 |
+
+## Open items
+
+These stay open in the release, or were left out of its checks. Figures
+come from run 09 and its release runs unless the item names another run.
+
+| item | figure | run |
+| --- | --- | --- |
+| mutant survivors | tile survivor 91 (entry 2's second source captures broadcasts while the entry is not valid) has no effect at the ports in function mode, since allocation writes the source before the entry can be granted or freed; the cancel run's cases for unused sources, tags given again and entries written again do not catch it (argument in run 10); top survivors 94 (`u_tile5.drop1` inverted in the tile's `busy`, which feeds only clock-gate enables) and 101 (the clock-gate enable of counter 14 stuck at 1, while the counter's register reloads its own value) have no effect at the ports | 10, 09 |
+| rename's rules (review W2) | the block does not detect an unused source whose tag field names a load in flight, or a tag given again while a reader of its old value is still queued; such a micro-op can wait for a `wake_` that never comes, or issue again with the new value | 10 |
+| flat setup margin at SS | +3.5 ps on the grant broadcasts from `u_tile7` to `u_tile0`, +4.6 ps from the steering registers of `u_dispatch` to `u_tile4` | 09 |
+| tile views handed on | no derates, so paths into a tile timed from its view alone read up to 42 ps more setup slack than flat timing; the tile's Liberty comes from the layout flow's own extraction, about 9% more wire capacitance than the handed SPEF, and `issue_` ports differ by up to 12 ps from flat timing on the handed SPEFs | 09, 07 |
+| RTL against netlist | not a full proof at either level: 2 of 9,164 compare points of the tile (`left_count[1]`, `left_count[2]`) and 47 of 18,323 of the top (the value bits of counter 14) rest on 20,000 random cycles | 09 |
+| equivalence | compared only with `scan_en` at 0, and `scan_out` not compared; the scan paths are covered by the scan shift simulation through every chain | 09 |
+| clock-domain crossings | the static crossing `u_tile*.free_count` is listed with its reason and not verified; the shift mode is not searched | 09 |
+| LVS | the kit has no LVS deck: metal and vias are traced to the cells' pins, no device is extracted, and the tiles are not traced inside at the top | 09 |
+| DRC | the deck runs on 173 of the top's 864 windows (36 of the tile's 78), and 247,714 markers in 16 rules that stock blocks also break (12,044 in 9 in the tile) are not judged; two more draws of windows on the top found no judged marker | 09 |
+| fanout | no limit, since neither the Liberty nor the SDC sets one | 09 |
+| power | glitch power is left out (the activity comes from a simulation without cell delays), and the block's power counts every tile at the figure of the tile's own run of the same workload | 09 |
+| corners | one set of RC rules serves the slow and the fast corner | 09 |
+| routing | nets with a non-default rule are checked against the LEF's spacing, not the rule's | 09 |
 
 ## Layout of the repository
 
@@ -95,6 +120,7 @@ platform, Verilator and Rumur (for `make model`).
 | `make signoff` | both levels from a clean checkout to GDS, sign-off on each, and the project's own checks with their faults |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make power-ratios` | the power ratios and the static drop of the three workloads, from sign-off's power and IR checks run once a workload |
+| `make power-breakdown` | the top's own power at full load and idle by cell class and by unit, cell by cell from the same power runs |
 | `make flat-timing`, `make netsim-top`, `make slvt-share` | the project's own checks (each has a target that plants its fault) |
 | `make picture` | the floorplan picture above |
 | `make ci` | what CI runs |
