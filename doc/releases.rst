@@ -62,7 +62,9 @@ RTL and every layout script are unchanged, so the layouts and their
 sign-off figures are run 09's. Its release runs were made on a clean
 checkout of 7fd79c5, with the build's layouts from run 09, and gave the
 same figures: tile setup +4.9 ps and hold +6.7 ps, top setup +20.8 ps and
-hold +6.1 ps, 0 judged DRC markers at either level.
+hold +6.1 ps, 0 judged DRC markers at either level. A ``make signoff`` of
+a clean checkout of the same commit, with run 09's layouts found up to
+date, ended with no failed step.
 
 What changed:
 

@@ -365,6 +365,40 @@ script changed):
 Every figure equals run 09's: power 76.997 mW, drop 1.50% on VSS at the
 top and 0.20% in the tile, 59,731 placed cells at the top.
 
+make signoff
+------------
+
+``make signoff SIGNOFF_JOBS=8`` on a clean checkout of 7fd79c5 (no
+``--record``), with the layout folders of run 09's clean-checkout build
+copied into its build folder: the content stamps found synthesis, both
+layouts, the tile views and the ECO up to date, so no layout step ran.
+Every step after that ran from scratch, the top's release run and CI
+beside it for part of the time. It took 8,385 s and ended
+``failed steps: none``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - signoff-tile
+     - ``SIGNOFF PASS rs_tile: 28 passed``
+   * - signoff-top
+     - ``SIGNOFF PASS duckweed_rs: 30 passed``
+   * - scan shift and reset from X, both levels, with their faults
+     - pass; 20 chains, 27,843 scan flops
+   * - flat timing and its fault
+     - SS and FF pass; the fault fails with FF hold -8.5 ps
+   * - power-ratios (six runs, three at a time)
+     - idle 9.3%, partial 30.2% of 76.997 mW; about 27 minutes
+       (09:23 to 09:50)
+   * - power-breakdown
+     - the tables above, to the last digit
+   * - slvt-share
+     - 25.6%
+   * - clock trees, check faults
+     - pass; every fault fails its script with the expected line
+
 Open
 ----
 
@@ -378,6 +412,5 @@ Open
   from the layout flow's own extraction.
 * The checks that sign-off leaves out or does not judge stand in the
   README under Open items.
-* No ``make signoff`` of a clean checkout was run for this release: its
-  layouts are run 09's, and the only step that changed, the power runs,
-  ran on its own (above).
+* The ``make signoff`` of this release did not build its layouts: they
+  were copied from run 09's build and found up to date (below).

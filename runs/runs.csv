@@ -32,3 +32,4 @@ run,commit,level,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,re
 10,7fd6f71,duckweed_rs,"power and drop runs three at a time (layout J; 1828 s; idle 9.3%, partial 30.2%) and power breakdown",not run,not run,not run,not run,not run,not read,59731 placed,10-release-1.0.1.rst
 10,7fd79c5,rs_tile,signoff run --release (clean checkout; layout of run 09),+4.9,0,+6.7 (FF),0,0 (deck; 12044 in stock rules not judged),3713.7,27415 placed,10-release-1.0.1.rst
 10,7fd79c5,duckweed_rs,signoff run --release (clean checkout; layout J of run 09),+20.8,0,+6.1 (FF),284,0 (deck; 247714 in stock rules not judged),7062.1 cells 83512 die,59731 placed,10-release-1.0.1.rst
+10,7fd79c5,both,make signoff (clean checkout; layouts of run 09 found up to date; failed steps: none; 8385 s),+20.8,0,+6.1 (FF),284,0 (deck; 247714 in stock rules not judged),7062.1 cells 83512 die,59731 placed,10-release-1.0.1.rst

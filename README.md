@@ -21,8 +21,8 @@ cells.
 pass their whole sign-off from one `make signoff` of a clean checkout
 (`SIGNOFF PASS rs_tile`, `SIGNOFF PASS duckweed_rs`, run 09), every own
 script passes, flat timing across the hierarchy included, and `signoff run
---release` passes at both levels on a clean checkout of that commit
-(run 10). Nothing is pending, so
+--release` passes at both levels on a clean checkout of that commit, as
+does its `make signoff` (run 10). Nothing is pending, so
 `signoff/pending` is removed; what is still open or was left out is listed
 below under Open items. The RTL is frozen (see the specification, RTL
 freeze). Every release, with its commit, run and verdicts, is listed in the
