@@ -67,10 +67,15 @@ The only places where the stale values can be seen are the scan chain in
 shift mode, where the state of a free entry is not specified, and power.
 The mutant is therefore equivalent at the ports in function mode. It stays
 listed as a survivor with this argument; the design and the draw are
-unchanged. The interface's broadcast rules, which the cases exercise, came
-out of this work as review finding W2: two rules for rename, now in the
-interface, that keep an unused source or a tag given again from taking a
-broadcast that it must not follow.
+unchanged.
+
+The cases also showed two hazards that the interface allowed, now review
+finding W2. An unused source whose tag field names a younger load that
+misses and is then flushed waits for a ``wake_`` that may never come, and
+a tag given again while a reader of its old value is still issued in a
+shadow makes that reader issue again with the new value. Two rules for
+rename, now in the interface, exclude both; the RTL is unchanged and does
+not detect a breach.
 
 Power runs side by side
 -----------------------
