@@ -1,8 +1,8 @@
 # GRANT BROADCASTS
 # Each tile's grant outputs reach the broadcast inputs of all eight tiles in
 # one cycle, the top's part of the wakeup loop. Slew and length repair
-# leaves chains of small buffers on these nets, up to 17 between the
-# farthest tiles. Each net gets a chain of its own instead: a strong driver
+# leaves chains of small buffers and inverter pairs on these nets, up to 17
+# stages between the farthest tiles. Each net gets a chain of its own instead: a strong driver
 # beside the source pin, and one repeater at each other tile column along
 # the spine, which drives that column's north and south pins and the next
 # repeater outwards. The chains are kept from later repairs.
@@ -10,9 +10,9 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set repeater_cell BUFx12f_ASAP7_75t_SL
 
-proc is_buffer {inst} {
+proc is_repeater {inst} {
   set name [[$inst getMaster] getName]
-  expr {[string match BUF* $name] || [string match HB* $name]}
+  regexp {^(BUF|HB|INV|CKINV)} $name
 }
 
 proc pin_centre {iterm} {
@@ -20,21 +20,37 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Buffers between a net's driver and its loads in the tiles
-proc tree_buffers {net} {
-  set found {}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Repeaters between a net's driver and its other loads, and those loads:
+# {repeaters pins}. Inverters count as repeaters, so a load must lie behind
+# an even number of them.
+proc repeater_tree {net inversions} {
+  set repeaters {}
+  set pins {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![is_buffer $inst]} continue
-    lappend found $inst
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        lappend found {*}[tree_buffers [$out getNet]]
+    if {[[$inst getMaster] isBlock] || ![is_repeater $inst] || [output_net $inst] eq "NULL"} {
+      if {$inversions % 2} {
+        error "grant tree: [$inst getName]/[[$iterm getMTerm] getName] lies behind an odd number of inverters"
       }
+      lappend pins $iterm
+      continue
     }
+    set inverting [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+    lassign [repeater_tree [output_net $inst] [expr {$inversions + $inverting}]] below_repeaters below_pins
+    lappend repeaters $inst {*}$below_repeaters
+    lappend pins {*}$below_pins
   }
-  return $found
+  list $repeaters $pins
 }
 
 # Spine rows beside each row of tiles
@@ -65,18 +81,31 @@ foreach inst $tiles {
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
 
-    # Take out the repair buffers, so that the pin drives all eight loads.
-    # remove_buffers with no instance would strip every buffer of the design.
-    set buffers [lmap buffer [tree_buffers $net] { $buffer getName }]
-    if {[llength $buffers]} {
-      set cells [get_cells $buffers]
-      if {[llength $cells] != [llength $buffers]} {
-        error "grant tree: [llength $buffers] buffers on [$net getName], [llength $cells] found by name"
+    # Take out the repair buffers and inverters, so that the pin drives all
+    # eight loads.
+    lassign [repeater_tree $net 0] repeaters pins
+    set inner_nets {}
+    foreach repeater $repeaters {
+      foreach pin [$repeater getITerms] {
+        if {[$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
+          lappend inner_nets [$pin getNet]
+        }
+        $pin disconnect
       }
-      remove_buffers $cells
-      incr removed [llength $buffers]
+      odb::dbInst_destroy $repeater
     }
-    set net [$iterm getNet]
+    foreach pin $pins {
+      if {[$pin getNet] ne $net} {
+        $pin disconnect
+        $pin connect $net
+      }
+    }
+    foreach inner [lsort -unique $inner_nets] {
+      if {[llength [$inner getITerms]] == 0 && [llength [$inner getBTerms]] == 0} {
+        odb::dbNet_destroy $inner
+      }
+    }
+    incr removed [llength $repeaters]
 
     # Loads by tile column, ordered along the spine
     # The source's column is that of its own tile's broadcast input.
@@ -136,5 +165,5 @@ foreach inst $tiles {
     incr trees
   }
 }
-puts "grant trees: $trees nets, $removed repair buffers taken out"
+puts "grant trees: $trees nets, $removed repair buffers and inverters taken out"
 detailed_placement
