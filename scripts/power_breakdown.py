@@ -9,6 +9,10 @@ WORKLOADS = {"workload": "full load", "idle": "idle"}
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 PARTS = ("internal_power_mw", "switching_power_mw", "leakage_power_mw")
 TOLERANCE = 0.001
+# Release 1.1: the top's placed cells (no fill, decap, taps or tiles) and
+# the power of its own cells, full load and idle, in mW
+TARGETS = (("placed cells", 45000, "d"), ("full load", 20.0, ".3f"), ("idle", 5.0, ".3f"))
+UNPLACED = ("fill and decap", "taps and row ends", "hardened tiles")
 
 
 def read_classes(path):
@@ -142,7 +146,16 @@ def main():
         print_table(f"{label.capitalize()} (test={workload}) by cell class", "class", by_class, class_order, ".0f")
         print_table(f"{label.capitalize()} (test={workload}) by unit, a cell serving several units split evenly", "unit",
                     by_unit, unit_order, ".1f")
-    return 0
+
+    placed = sum(1 for cell_class, _ in classes.values() if cell_class not in UNPLACED)
+    figures = [placed] + [sum(row[4] for row in tables[workload][0].values()) for workload in WORKLOADS]
+    print("\nTargets of release 1.1")
+    missed = 0
+    for (name, most, digits), value in zip(TARGETS, figures):
+        verdict = "PASS" if value <= most else "FAIL"
+        missed += verdict == "FAIL"
+        print(f"{verdict} {name}: {value:{digits}} against at most {most:{digits}}")
+    return 1 if missed else 0
 
 
 if __name__ == "__main__":
