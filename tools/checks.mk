@@ -115,6 +115,40 @@ $(TOP_CLASS_TABLE): $(call routed_db,duckweed_rs) flow/cell_classes.tcl
 power-breakdown: $(TOP_CLASS_TABLE) $(BREAKDOWN_RUNS) scripts/power_breakdown.py
 	$(PYTHON) scripts/power_breakdown.py --classes $(TOP_CLASS_TABLE) --top-runs $(POWER_RUNS)/duckweed_rs
 
+# REPAIR CENSUS
+# Every cell that the layout flow inserted in the routed top, by what it
+# serves, the repair that put it in, the first stage database that holds
+# it, its size and the routed wire that it drives.
+CENSUS_DIR = $(CHECK_DIR)/repair_census
+CENSUS_STAGES := 3_3_place_gp 3_4_place_resized 3_6_place_repair_timing 4_cts 5_1_grt 5_2_route
+TOP_STAGES := $(LAYOUT_DIR)/duckweed_rs/results/asap7/duckweed_rs/base
+
+$(CENSUS_DIR)/census.txt: $(TOP_CLASS_TABLE) flow/repair_census.tcl scripts/repair_census.py
+	mkdir -p $(@D)
+	LEVEL_DB=$(call routed_db,duckweed_rs) CENSUS_DIR=$(@D) $(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) \
+	  flow/repair_census.tcl > $(@D)/cells.log 2>&1 || (tail -5 $(@D)/cells.log; false)
+	for stage in $(CENSUS_STAGES); do \
+	  LEVEL_DB=$(TOP_STAGES)/$$stage.odb CENSUS_NAMES=$(@D)/$$stage.names $(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) \
+	    flow/repair_census.tcl > $(@D)/$$stage.log 2>&1 || { tail -5 $(@D)/$$stage.log; exit 1; }; done
+	$(PYTHON) scripts/repair_census.py $(@D) $(TOP_CLASS_TABLE) --stages $(CENSUS_STAGES) > $@.part || { cat $@.part; false; }
+	mv $@.part $@
+
+.PHONY: repair-census
+repair-census: $(CENSUS_DIR)/census.txt
+	cat $<
+
+# POWER OF A STAGE
+# make stage-power STAGE=5_1_grt estimates the top's power at one stage of
+# its layout, to judge a change before routing.
+STAGE ?= 5_1_grt
+.PHONY: stage-power
+stage-power: $(TOP_STAGES)/$(STAGE).odb flow/stage_power.tcl
+	mkdir -p $(CHECK_DIR)
+	FLOW_HOME=$(FLOW_HOME) LEVEL_DB=$< LEVEL_SDC=constraints/duckweed_rs.func.sdc LEVEL_LIBS=$(TILE_VIEWS)/rs_tile_tt.lib \
+	  $(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) flow/stage_power.tcl > $(CHECK_DIR)/stage_power_$(STAGE).log 2>&1 \
+	  || (tail -5 $(CHECK_DIR)/stage_power_$(STAGE).log; false)
+	grep -E '^(Total|placed cells)' $(CHECK_DIR)/stage_power_$(STAGE).log
+
 # FAULTS
 # Each check is shown to fail on a damaged copy of its input.
 FAULT_DIR = $(CHECK_DIR)/faults
@@ -159,7 +193,8 @@ power-ratios-fault: $(TILE_POWER_RUNS) $(TOP_POWER_RUNS) scripts/power_ratios.py
 	  > $(FAULT_DIR)/power_busy.log 2>&1
 	grep '^FAIL idle/full load' $(FAULT_DIR)/power_busy.log
 
-power-breakdown-fault: $(TOP_CLASS_TABLE) $(BREAKDOWN_RUNS) scripts/power_breakdown.py tests/cases/power_credit_cells_lost.sh
+power-breakdown-fault: $(TOP_CLASS_TABLE) $(BREAKDOWN_RUNS) scripts/power_breakdown.py tests/cases/power_credit_cells_lost.sh \
+  tests/cases/classes_fill_as_logic.sh
 	mkdir -p $(FAULT_DIR)
 	cp $(TOP_CLASS_TABLE) $(FAULT_DIR)/classes_lost.tsv
 	tests/cases/power_credit_cells_lost.sh $(FAULT_DIR)/classes_lost.tsv
@@ -174,6 +209,11 @@ power-breakdown-fault: $(TOP_CLASS_TABLE) $(BREAKDOWN_RUNS) scripts/power_breakd
 	! $(PYTHON) scripts/power_breakdown.py --classes $(TOP_CLASS_TABLE) --top-runs $(FAULT_DIR)/cut/duckweed_rs \
 	  > $(FAULT_DIR)/power_breakdown_cut.log 2>&1
 	grep '^FAIL duckweed_rs idle: power table .*: unparsed line' $(FAULT_DIR)/power_breakdown_cut.log
+	cp $(TOP_CLASS_TABLE) $(FAULT_DIR)/classes_fill.tsv
+	tests/cases/classes_fill_as_logic.sh $(FAULT_DIR)/classes_fill.tsv
+	! $(PYTHON) scripts/power_breakdown.py --classes $(FAULT_DIR)/classes_fill.tsv --top-runs $(POWER_RUNS)/duckweed_rs \
+	  > $(FAULT_DIR)/power_breakdown_fill.log 2>&1
+	grep '^FAIL placed cells: [0-9]* against at most 45000' $(FAULT_DIR)/power_breakdown_fill.log
 
 # ALL OWN CHECKS
 .PHONY: tile-checks checks

@@ -6,3 +6,10 @@
 # High effort runs more rounds, since the grant broadcasts between the
 # farthest tiles missed by 68 ps after the first route.
 set_opt_config -area_per_period 20 -wide_late_nets 2 -effort high
+
+# CROSSTALK CURES
+# laypnr's repairs give every net into or over a tile edges sharper than
+# its slew limit, against switching neighbours: in layout J 13,326 nets and
+# 18,314 buffers at the global route alone. No limit asks for crosstalk
+# margins and sign-off times without coupling, so the cures are turned off.
+set_signoff_parts -noise_cures 0
