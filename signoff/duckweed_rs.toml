@@ -59,6 +59,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# RELEASE 1.1
+# The block's power at full load and the top's cell area, against 76.997 mW
+# and 7,062 um2 of release 1.0.
+[[goal]]
+figure = "power_mw"
+max = 72.4
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7062
+
 # POWER
 # Measured over the bench's steady window, which leaves out reset and the
 # drain at the end of each run.
