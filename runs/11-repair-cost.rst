@@ -112,3 +112,187 @@ By group:
   registers sit late on the ungated branch (443 to 475 ps of insertion
   against the mean), so the early data path must make up the clock's
   late derate, the 8 ps hold uncertainty and the repair's 5 ps margin.
+
+Three attempts, judged at the global route
+-------------------------------------------
+
+Each attempt ran the top's flow from the floorplan with the tile of run
+09 unchanged, and was judged at the global route by the repair census,
+the placed cells and ``make stage-power`` (typical corner, default
+activity, placement wires; it compares layouts and is no sign-off
+figure).
+
+* K: the crosstalk cures turned off (``set_signoff_parts -noise_cures
+  0`` in the top's repair settings). Every remaining repair is asked for
+  by a slew, capacitance, setup or hold limit. The placement repair then
+  found 45 slew violations and no long wire, and the repair at the global
+  route put in 366 buffers instead of 18,314. With the cures off, the
+  repair buffers the grant nets with inverter pairs as well as buffers,
+  so the grant-chain step now takes out both before it builds its chains.
+* K with the fill stages fenced: stage 1 with its gates at the west end of
+  the spine (14 um wide) and stage 2 at the east end, as the plan first
+  placed them, and area priced at 3 in place of 20. The port paths become
+  short, and the hold repair after the tree padded every ``fill_in`` bit
+  (3,633 hold buffers against 1,764 in K, the worst end at
+  ``u_fill_bus.g_group[3].west_q[66]``). The fill bus itself took 2,878
+  cells against 2,082, since the run between the stages still needs
+  repeaters for slew on M2 (46 ohm a um). Dropped.
+* K with area priced at 3 and slack given for area and power
+  (``-spend_slack 1``), without fences: 1.2% more cells, 2% less estimated
+  power, and the global route ended at -27 ps on the grant broadcasts
+  against -8 ps in K. Dropped, since it trades the flat margin for little.
+
+.. list-table:: The top at the global route
+   :header-rows: 1
+
+   * - layout
+     - placed cells
+     - estimated power (mW)
+     - worst setup (ps)
+     - hold buffers
+     - overflow after repair
+   * - J (release 1.0)
+     - 59,824
+     - 20.32
+     - -22.4
+     - 3,666
+     - 343 tracks on 284 edges
+   * - K
+     - 40,545
+     - 16.08
+     - -8.2
+     - 3,309
+     - 906 tracks on 896 edges
+   * - K, fill stages fenced
+     - 43,927
+     - 16.95
+     - -7.0
+     - 5,312
+     - 549 tracks on 536 edges
+   * - K, area at 3, slack spent
+     - 41,794
+     - 15.74
+     - -27.3
+     - 4,232
+     - 667 tracks on 660 edges
+
+Every overflowing gcell edge still had free tracks, and K's detailed
+route and ECO ended with no router violation. K went on to routing, its
+ECO and sign-off's timing (``--only slack,electrical``): both pass.
+
+By group, K keeps 5,613 cells on the allocation buses (chains of 3.0
+cells, median net 34 um), 2,082 on the fill bus (1.9 cells a bit,
+median net 60 um, still 36% of the wire on M2 and 34% on M4), 1,772 on
+the issue outputs (1.9 a bit, median net 74 um, 54% on M7), 3,360 hold
+buffers, and a clock tree of 379 buffers against 566. Stage 1 and
+stage 2 of the fill bus still sit side by side in the east half, and the
+specification now says so.
+
+The top's power by class, before and after
+-------------------------------------------
+
+From ``make power-breakdown`` on sign-off's own power runs of each
+layout: J from run 10, K from this run. A wire's switching power counts at
+the cell that drives it, so where a repeater went, its wire's power moved
+to the cell before it (synthesized logic and output port buffers gained).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells J
+     - cells K
+     - full load J (mW)
+     - full load K (mW)
+     - idle J (mW)
+     - idle K (mW)
+   * - timing and slew repair, top logic
+     - 14,466
+     - 4,824
+     - 7.893
+     - 3.983
+     - 0.503
+     - 0.178
+   * - timing and slew repair, fill bus
+     - 4,634
+     - 1,444
+     - 2.970
+     - 1.181
+     - 1.815
+     - 0.719
+   * - timing and slew repair, tile outputs
+     - 4,593
+     - 925
+     - 2.599
+     - 0.658
+     - 0.060
+     - 0.002
+   * - timing and slew repair, other inputs and scan
+     - 1,375
+     - 408
+     - 0.144
+     - 0.050
+     - 0.008
+     - 0.043
+   * - synthesized logic
+     - 20,792
+     - 20,581
+     - 3.961
+     - 5.205
+     - 1.516
+     - 1.562
+   * - clock tree
+     - 566
+     - 379
+     - 2.587
+     - 2.250
+     - 1.374
+     - 1.154
+   * - grant chains
+     - 1,320
+     - 1,312
+     - 1.798
+     - 1.713
+     - 0.107
+     - 0.107
+   * - output port buffers
+     - 2,077
+     - 1,588
+     - 0.982
+     - 1.602
+     - 0.260
+     - 0.374
+   * - hold buffers
+     - 3,863
+     - 3,360
+     - 0.926
+     - 0.715
+     - 0.215
+     - 0.134
+   * - restructured logic
+     - 5,204
+     - 4,878
+     - 0.495
+     - 0.746
+     - 0.099
+     - 0.080
+   * - input port buffers
+     - 841
+     - 897
+     - 0.273
+     - 0.340
+     - 0.106
+     - 0.139
+   * - top cells (placed, no fill, decap, taps or tiles)
+     - 59,731
+     - 40,596
+     - 24.628
+     - 18.444
+     - 6.063
+     - 4.492
+
+By unit, the dispatch register and steering went from 9.018 to 6.960 mW
+at full load, the fill bus from 4.789 to 3.183 (2.929 to 1.942 at idle),
+the tile outputs to ``issue_`` from 3.183 to 1.732, the wakeup and cancel
+fan-out from 3.544 to 3.094, and the clock tree from 2.590 to 2.252 (1.375
+to 1.154 at idle); the table by unit is in the integration notes (Power).
