@@ -7,7 +7,7 @@ R11 come from that review. A second review of the same kind followed once
 the pipeline, the resets and the gating were worked out cycle by cycle, and
 gave S1 to S6. W1 was found while the specification was written, and W2 by the
 testbench's cases for unused sources and tags given again, after the
-release of 1.0. Every
+release of 1.0, and P1 by the repair census of release 1.1. Every
 finding was fixed in the plan, and the fixes are part of the specification
 and the Duckweed-RS interface. Later work that changes the architecture is
 reviewed in the same way and added here.
@@ -274,6 +274,24 @@ sign-off runs).
        and entries written again around a missing load
      - ``test=cancel`` passes in both simulators at commit 13bc582, with
        the issue cycles that the interface gives.
+
+   * - P1
+     - The plan runs the fill bus between its two stages on M2 in the
+       spine's band without repeaters, stage 1 in the west part and stage
+       2 in the east part. At 46 ohm and 0.185 fF a um, 200 um of M2 has
+       about 170 ps of distributed delay and a slew beyond the library's
+       limits, so the bus needs repeaters wherever its stages sit. In
+       layout J placement had put both stages in the east half, and the
+       crosstalk cures of the layout tool's repairs had added chains of
+       about ten buffers a bit.
+     - minor
+     - The stages are left to placement and the bus takes repeaters for
+       slew; the crosstalk cures are turned off. Fencing the stages at the
+       two ends made the input paths so short that hold repair added about
+       2,000 buffers.
+     - The repair census and power breakdown of the top (Run 11)
+     - 1.9 repeaters a bit and 2,082 fill-bus cells against 5,595;
+       the fill bus takes 1.94 mW at idle against 2.93 (Run 11).
 
 Two points were noted without change.
 

@@ -581,47 +581,47 @@ cycle.
      - 1.034
      -
    * - top cells, full load
-     - 24.628
-     - 10.349
-     - 13.895
-     - 0.383
-     - 2.678
+     - 18.444
+     - 6.612
+     - 11.599
+     - 0.232
+     - 2.341
      -
    * - top cells, idle
-     - 6.063
-     - 2.960
-     - 2.643
-     - 0.460
-     - 1.438
+     - 4.492
+     - 2.050
+     - 2.174
+     - 0.268
+     - 1.216
      -
    * - top cells, partial
-     - 11.632
-     - 4.998
-     - 6.214
-     - 0.420
-     - 1.774
+     - 8.773
+     - 3.274
+     - 5.249
+     - 0.250
+     - 1.530
      -
    * - block, full load
-     - 76.997
+     - 70.813
      -
      -
      -
      -
      - 100%
    * - block, idle
-     - 7.139
+     - 5.568
      -
      -
      -
      -
-     - 9.3% (limit 15%)
+     - 7.9% (limit 15%)
    * - block, partial (2 tiles loaded, 6 idle)
-     - 23.232
+     - 20.373
      -
      -
      -
      -
-     - 30.2% (limit 40%)
+     - 28.8% (limit 40%)
 
 Clock power is part of internal and switching power. Static drop comes
 from sign-off's IR check on the same runs, with ideal supplies at the bump
@@ -654,29 +654,32 @@ partial case from above. The block's drop is the sum of the two levels'.
      -
      -
    * - top, full load
-     - 1.35% (9.5 mV)
-     - 1.50% (10.5 mV)
+     - 1.65% (11.6 mV)
+     - 1.36% (9.5 mV)
      - 2.1%
      -
    * - top, idle
-     - 0.91%
-     - 0.56%
+     - 0.54%
+     - 0.43%
      -
      -
    * - top, all tiles loaded
-     - 0.94%
-     - 0.83%
+     - 0.87%
+     - 0.78%
      -
      -
    * - block, full load
-     - 1.54%
-     - 1.71%
+     - 1.83%
+     - 1.56%
      - 2.4%
-     - 1.92% and 2.13% (limit 3%)
+     - 2.29% and 1.95% (limit 3%)
 
-The top's worst cells at full load sit in the middle channel, the VDD one
-at its north end under the clock's entry and the VSS one between the north
-tiles (Run 09, layout J).
+The top's worst cells at full load sit at the centre of the die. The VDD
+one is among the steering cells at the north edge of the spine, where
+release 1.1's shorter repair chains leave the crossbar's cells closer
+together, and the VSS one is among the dispatch register's clock gates in
+the middle channel between the north tiles (Run 11, layout K). In release
+1.0 (layout J) the VDD drop was 1.35% and the VSS drop 1.50%.
 
 Where the top's power goes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -689,97 +692,128 @@ hold buffers included, serves the units whose registers, tile input pins or
 output ports its output reaches, and a cell that reaches several units is
 split evenly between them. Cells that reach only scan pins count as scan.
 The sums equal sign-off's internal, switching and leakage figures of the
-top's cells. Figures are from Run 10 on layout J.
+top's cells. The table compares release 1.0 (layout J, Run 10) with
+release 1.1 (layout K, Run 11), whose layout flow no longer puts in the
+repairs' crosstalk cures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 12 14 12 14
+   :widths: 34 11 11 11 11 11 11
 
    * - unit
-     - cells
-     - full load (mW)
-     - share
-     - idle (mW)
+     - cells, 1.0
+     - cells, 1.1
+     - full load, 1.0 (mW)
+     - full load, 1.1 (mW)
+     - idle, 1.0 (mW)
+     - idle, 1.1 (mW)
    * - dispatch register and steering
      - 21,800
+     - 14,545
      - 9.018
-     - 36.6%
+     - 6.960
      - 0.257
+     - 0.191
    * - fill-bus stages
      - 7,886
+     - 4,345
      - 4.789
-     - 19.4%
+     - 3.183
      - 2.929
+     - 1.942
    * - wakeup and cancel fan-out
      - 4,569
+     - 3,117
      - 3.544
-     - 14.4%
+     - 3.094
      - 0.816
+     - 0.642
    * - tile outputs to the ``issue_`` ports
      - 5,436
+     - 1,996
      - 3.183
-     - 12.9%
+     - 1.732
      - 0.059
+     - 0.004
    * - clock tree and root gate
      - 594
+     - 394
      - 2.590
-     - 10.5%
+     - 2.252
      - 1.375
+     - 1.154
    * - store-status table
      - 10,909
+     - 9,413
      - 1.076
-     - 4.4%
+     - 0.838
      - 0.288
+     - 0.256
    * - performance counters
      - 4,142
+     - 3,592
      - 0.168
-     - 0.7%
+     - 0.142
      - 0.135
+     - 0.105
    * - credit return
      - 1,162
+     - 692
      - 0.090
-     - 0.4%
+     - 0.086
      - 0.090
+     - 0.086
    * - scan
      - 1,772
+     - 1,372
      - 0.084
-     - 0.3%
+     - 0.074
      - 0.028
+     - 0.029
    * - AHB-Lite port
      - 1,430
+     - 1,106
      - 0.078
-     - 0.3%
+     - 0.074
      - 0.078
+     - 0.074
    * - reset stages
      - 30
+     - 24
      - 0.009
-     - 0.0%
+     - 0.009
+     - 0.009
      - 0.009
    * - top cells
      - 59,731
+     - 40,596
      - 24.628
-     - 100%
+     - 18.444
      - 6.063
+     - 4.492
 
 Cell counts of units are the placed cells without fill, decap, taps and
 tiles, and hold the shared cells' fractions (the store-status table's
-lookups feed the tiles' barrier inputs, so 2,491 cells are half dispatch
-and half store-status table). Two full adders with no load reach no unit.
-By class, timing and slew repair buffers take 55% of the top's full-load
-power (top logic 7.893 mW, fill bus 2.970, tile outputs 2.599, other
-inputs 0.142), synthesized logic 3.961, the clock tree 2.588, the grant
-chains 1.798, output port buffers 0.982, hold buffers 0.926, restructured
-logic 0.495 and input port buffers 0.273 mW.
+lookups feed the tiles' barrier inputs, so some cells are half dispatch
+and half store-status table). A wire's switching power counts at the cell
+that drives it, so where a repeater went, its wire's power moved to the
+cell before it.
 
-* At full load, 5.9 of the dispatch unit's 9.0 mW are repair buffers on
-  the allocation buses to the tiles.
-* At idle the fill bus takes 2.9 of the top's 6.1 mW. The idle run keeps
+By class, in release 1.1, synthesized logic takes 5.205 mW at full load,
+timing and slew repair 5.872 (top logic 3.983, fill bus 1.181, tile
+outputs 0.658, other inputs 0.050) against 13.6 in release 1.0, the
+clock tree 2.250, the grant chains 1.713, output port buffers 1.602,
+restructured logic 0.746, hold buffers 0.715 and input port buffers 0.340.
+
+* The allocation buses still take most of the dispatch unit's power, now
+  in chains of about three cells a net.
+* At idle the fill bus takes 1.94 of the top's 4.49 mW. The idle run keeps
   a fill beat on the bus in 30% of cycles (50% at full load), and the
   fill stages are not behind the root gate. The clock tree is next at
-  1.4 mW.
-* The 1,320 SLVT buffers of the grant chains leak 0.096 mW at full load,
-  a quarter of the top's leakage.
-* Sign-off's clock figure (2.678 mW at full load, 1.438 at idle) is the
+  1.15 mW.
+* The 1,312 SLVT buffers of the grant chains leak 0.095 mW at full load,
+  two fifths of the top's leakage.
+* Sign-off's clock figure (2.341 mW at full load, 1.216 at idle) is the
   clock tree with the 132 clock gates, which the table counts in their
   units.
 
@@ -827,12 +861,13 @@ placed on the package's bump grid at the same offset.
        75 points a rail
 
 The figures come from the top's grid script and from the bump sources that
-are generated from the routed top (Run 09, layout J; the same as on H).
-Under the north bump of the middle column (i = 2, j = 5), which is a VSS
-bump, lie the clock trunk and the ``disp_`` port buffers. With a second M7
-pair in each channel the worst VDD cell drops 9.5 mV, at the north end of
-the middle channel, and the worst VSS cell 10.5 mV, in the same channel
-between the north tiles (Run 09, layout J).
+are generated from the routed top (Run 09, layout J; the same as on H and
+K, whose die and grid are unchanged). Under the north bump of the middle
+column (i = 2, j = 5), which is a VSS bump, lie the clock trunk and the
+``disp_`` port buffers. With a second M7 pair in each channel the worst
+VDD cell drops 11.6 mV, among the steering cells at the north edge of the
+spine's centre, and the worst VSS cell 9.5 mV, in the middle channel
+between the north tiles (Run 11, layout K).
 
 ASAP7 DRC classes
 -----------------

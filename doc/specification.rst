@@ -834,10 +834,12 @@ tracks a um and M6 15.6, 36.5 together. We count 55% of them as usable,
 
 The spine is therefore 60.48 um. The band runs along its middle, and 17.55
 um of rows sit on each side of it, next to the tile pins. The top's cells
-sit in those rows, in the channels and in the margins. The fill bus runs on
-M2 between its stages without repeaters. At the platform's M2 values of 46
-ohm and 0.185 fF a um its distributed delay is about 0.0043 ps x L2 (L in
-um), near 170 ps over 200 um.
+sit in those rows, in the channels and in the margins. At the platform's
+M2 values of 46 ohm and 0.185 fF a um a fill wire's distributed delay is
+about 0.0043 ps x L2 (L in um), near 170 ps over 200 um, and its slew at
+that length is beyond the library's limits, so the bus still needs
+repeaters. In the layout each bit has about two, 60 um apart at the
+median, with 36% of its wire on M2 and 34% on M4 (Run 11).
 
 The first global route of the top (Run 02) overflows by 80,337. Each tile
 is a full blockage from M1 to M6, so over the tiles only vertical M7 is left
@@ -911,7 +913,11 @@ The block has 3,009 signal pins.
 Each end of the spine has 2,027 tracks of M4 and M6 together. The pins take
 every second track, so the east end is 71% filled and the west end 59%. In
 the spine the dispatch register, the crossbar and the credit register sit at
-the centre, fill stage 1 in the west half and stage 2 in the east half. The
+the centre. The two fill stages are left to placement, which puts both in
+the east half, so each ``fill_in`` bit crosses the die before stage 1.
+Fenced at the two ends of the spine, the stages made the input paths so
+short that hold repair padded every bit, with about 2,000 more hold buffers
+and 800 more repeaters (Run 11). The
 ``stq_`` registers and the store-status table are at the west end. The
 ``wake_`` and cancel registers, the AHB slave and the ``fabric_clk`` tree
 are at the east end.
@@ -1562,8 +1568,9 @@ Figures
      - Run 01, Run 04
    * - top cells
      - 16,000
-     - 24,688 synthesized (25,211 in the trial synthesis), 59,731 placed
-     - Run 01, Run 09
+     - 24,688 synthesized (25,211 in the trial synthesis), 40,596 placed
+       (59,731 in release 1.0)
+     - Run 01, Run 11
    * - average cell area with scan flops
      - 0.14 um2
      - 0.149 um2

@@ -105,7 +105,7 @@ for name, box in tiles.items():
     label("labels", name, box.center().x, box.center().y + 6, 6.5)
     label("labels", f"pipe {index}, {kind}", box.center().x, box.center().y - 4, 4)
 label("labels", "spine", die.center().x, (spine.top + band.top) / 2, 5.5)
-label("labels", "fill bus, 552 bits on M2", die.center().x, band.center().y, 4.5)
+label("labels", "band kept free of cells for the fill bus", die.center().x, band.center().y, 4.5)
 label("labels", "channel", channels[0].center().x, south[0].center().y, 4, rotated=True)
 margin = 9.0
 label("labels", "disp_, credit_, core_clk", die.center().x, die.top + margin / 2, 4.5)

@@ -13,7 +13,7 @@ the 552-bit L2 fill bus.
 
 ![Floorplan of the routed top: eight tiles in two rows, the spine between them with the fill-bus band, the channels, and the M8 and M9 supply straps](runs/duckweed_rs_floorplan.png)
 
-The floorplan of the routed top after its ECO (run 09, layout J) is drawn
+The floorplan of the routed top after its ECO (run 11, layout K) is drawn
 to scale from its DEF by `make picture`. The grey areas are the top's own
 cells.
 
@@ -46,21 +46,25 @@ says otherwise.
 | sign-off verdict | SIGNOFF PASS at both levels | `SIGNOFF PASS rs_tile` (27 passed; 28 in the release runs), `SIGNOFF PASS duckweed_rs` (29 passed; 30 in the release runs) | 09, 10 |
 | core clock, tile | 937.5 MHz (1066.67 ps), setup and hold | setup +4.9 ps (SS), hold +6.7 ps (FF); clock skew 17.0 ps | 09 |
 | core clock, top | 937.5 MHz, setup and hold | setup +20.8 ps (SS), hold +6.1 ps (FF), both modes at SS, TT and FF; tile clock pins within 10.3 ps | 09 |
-| flat timing, top with eight tiles (own script) | no violation | SS setup +3.5 ps, SS hold +13.5 ps, FF hold +5.7 ps | 09 |
+| flat timing, top with eight tiles (own script) | no violation | SS setup +17.3 ps, SS hold +18.8 ps, FF hold +7.6 ps | 11 |
 | issue rate, dependence-free stream | at least 1.0 per pipe per cycle | 1.000 | 09 |
 | dispatch to earliest issue | at most 6 cycles | 3 | 09 |
 | wakeup loop | exactly 2 cycles | 2 | 09 |
 | testbench, coverage, mutants | all runs pass, 90% lines and branches | 12 of 12 runs; 100% lines and branches at both levels; mutants 100% and 90% (top), 100% and 95% (tile) | 10 |
 | cells per tile | about 23,000 (ceiling 46,000) | 22,404 synthesized at DEPTH 16, 27,415 placed | 09 |
-| cells of the top | about 16,000 (ceiling 32,000) | 24,688 synthesized, 59,731 placed | 09 |
+| cells of the top | about 16,000 (ceiling 32,000) | 24,688 synthesized, 40,596 placed | 11 |
+| top's placed cells, release 1.1 | at most 45,000 (59,731 in 1.0) | 40,596 | 11 |
+| top's own power, release 1.1 (own script) | at most 20.0 mW at full load and 5.0 mW at idle (24.628 and 6.063 in 1.0) | 18.444 mW and 4.492 mW | 11 |
+| block power at full load, release 1.1 | at most 72.4 mW (76.997 in 1.0) | 70.813 mW | 11 |
+| top's cell area, release 1.1 | at most 7,062 um2 (1.0) | 5,228 um2 | 11 |
 | tile shape | 1:2.2 to 1:2.5 at 52% | 54.864 x 122.040 um, 1:2.224, 52% at floorplan | 07 |
 | die | near-square, aspect at most 1.2 | 264.816 x 315.360 um, 83,512 um2, aspect 1.191 | 09 |
 | channels | at most 12 um | 11.664 um | 07 |
 | routing | tile M1 to M6, top to M7, grid to M9 | tile M2 to M5, top M2 to M7; no router violation at either level | 09 |
 | DRC | no class of error beyond a stock block's | no judged marker at either level, in three draws of windows at the top | 09 |
-| static IR drop at full load | 0.3% tile, 2.1% top (3% block at 1.25 times full load) | tile 0.18% VDD, 0.20% VSS; top 1.35% VDD, 1.50% VSS; block 1.92% VDD and 2.13% VSS at 1.25 times | 09 |
-| idle and partial-load power (own script) | at most 15% and 40% of full load | idle 9.3%, partial 30.2% of 77.0 mW | 09 |
-| SLVT share (own script) | at most 35% of cells | 25.6% of 279,051 cells (top alone 33.8%, each tile 23.4%) | 09 |
+| static IR drop at full load | 0.3% tile, 2.1% top (3% block at 1.25 times full load) | tile 0.18% VDD, 0.20% VSS; top 1.65% VDD, 1.36% VSS; block 2.29% VDD and 1.95% VSS at 1.25 times | 11 |
+| idle and partial-load power (own script) | at most 15% and 40% of full load | idle 7.9%, partial 28.8% of 70.8 mW | 11 |
+| SLVT share (own script) | at most 35% of cells | 24.6% of 259,916 cells (top alone 30.9%, each tile 23.4%) | 11 |
 | scan (own script) | full scan, every chain shifts | 20 chains, all shift; the two core-reset synchronizer flops are the only flops without scan | 09 |
 | reset from unknown (own script) | no control output unknown | pass at both levels | 09 |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written; timed from the views folder alone, both levels equal sign-off's worst setup and hold; the top's Liberty lies within 3.7 ps of flat timing at every port | 09 |
@@ -74,7 +78,6 @@ come from run 09 and its release runs unless the item names another run.
 | --- | --- | --- |
 | mutant survivors | tile survivor 91 (entry 2's second source captures broadcasts while the entry is not valid) has no effect at the ports in function mode, since allocation writes the source before the entry can be granted or freed; the cancel run's cases for unused sources, tags given again and entries written again do not catch it (argument in run 10); top survivors 94 (`u_tile5.drop1` inverted in the tile's `busy`, which feeds only clock-gate enables) and 101 (the clock-gate enable of counter 14 stuck at 1, while the counter's register reloads its own value) have no effect at the ports | 10, 09 |
 | rename's rules (review W2) | the block does not detect an unused source whose tag field names a load in flight, or a tag given again while a reader of its old value is still queued; such a micro-op can wait for a `wake_` that never comes, or issue again with the new value | 10 |
-| flat setup margin at SS | +3.5 ps on the grant broadcasts from `u_tile7` to `u_tile0`, +4.6 ps from the steering registers of `u_dispatch` to `u_tile4` | 09 |
 | tile views handed on | no derates, so paths into a tile timed from its view alone read up to 42 ps more setup slack than flat timing; the tile's Liberty comes from the layout flow's own extraction, about 9% more wire capacitance than the handed SPEF, and `issue_` ports differ by up to 12 ps from flat timing on the handed SPEFs | 09, 07 |
 | RTL against netlist | not a full proof at either level: 2 of 9,164 compare points of the tile (`left_count[1]`, `left_count[2]`) and 47 of 18,323 of the top (the value bits of counter 14) rest on 20,000 random cycles | 09 |
 | equivalence | compared only with `scan_en` at 0, and `scan_out` not compared; the scan paths are covered by the scan shift simulation through every chain | 09 |
@@ -120,7 +123,8 @@ platform, Verilator and Rumur (for `make model`).
 | `make signoff` | both levels from a clean checkout to GDS, sign-off on each, and the project's own checks with their faults |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make power-ratios` | the power ratios and the static drop of the three workloads, from sign-off's power and IR checks run once a workload |
-| `make power-breakdown` | the top's own power at full load and idle by cell class and by unit, cell by cell from the same power runs |
+| `make power-breakdown` | the top's own power at full load and idle by cell class and by unit, cell by cell from the same power runs, against the targets of release 1.1 |
+| `make repair-census`, `make stage-power STAGE=5_1_grt` | the cells that the layout flow inserted in the routed top, by group, repair, stage, size and wire; the top's power estimate at one stage of its layout |
 | `make flat-timing`, `make netsim-top`, `make slvt-share` | the project's own checks (each has a target that plants its fault) |
 | `make picture` | the floorplan picture above |
 | `make ci` | what CI runs |
