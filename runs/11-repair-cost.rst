@@ -10,7 +10,7 @@ causes without changing the function, the cycle timing or the outline.
 Where the inserted cells come from
 ----------------------------------
 
-We counted every cell that the flow inserted in layout J by what it
+The census counts every cell that the flow inserted in layout J by what it
 serves, by the repair that inserted it (from its name prefix: slew and
 capacitance, wire length, setup rebuffering, restructured logic, hold,
 port buffer), by the first stage database that holds it, and by its
