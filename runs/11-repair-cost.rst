@@ -64,14 +64,10 @@ of ``flow/cell_classes.tcl``).
      - 
 
 The largest single step is the repair at the global route. Its log in
-run 09's build reads::
-
-  [INFO RSZ-9914] 2777 nets meet their limits too narrowly for what routing may add.
-  [INFO RSZ-0037] Found 8038 long wires.
-  [INFO RSZ-9972] Found 13326 net(s) into or over blocks that need sharper edges.
-  [INFO RSZ-0038] Inserted 18314 buffers in 14721 nets.
-
-and setup repair then took out 11,157 buffers and put in 1,937. The
+run 09's build (excerpt in ``tools/logs/``) counts 2,777 nets that meet
+their limits with too little margin for routing, 8,038 long wires and
+13,326 nets into or over a tile that are given sharper edges, and
+18,314 buffers inserted in 14,721 nets; setup repair then took out 11,157 buffers and put in 1,937. The
 13,326 nets are the router's crosstalk cures: every net that runs into a
 tile or over one gets edges sharper than any slew limit asks for, so
 that a switching neighbour cannot move it. Neither the specification
@@ -122,8 +118,8 @@ the placed cells and ``make stage-power`` (typical corner, default
 activity, placement wires; it compares layouts and is no sign-off
 figure).
 
-* K: the crosstalk cures turned off (``set_signoff_parts -noise_cures
-  0`` in the top's repair settings). Every remaining repair is asked for
+* K: the crosstalk cures turned off in the top's repair settings (under
+  ``tools/``, see ``tools/README.rst``). Every remaining repair is asked for
   by a slew, capacitance, setup or hold limit. The placement repair then
   found 45 slew violations and no long wire, and the repair at the global
   route put in 366 buffers instead of 18,314. With the cures off, the
@@ -137,8 +133,8 @@ figure).
   ``u_fill_bus.g_group[3].west_q[66]``). The fill bus itself took 2,878
   cells against 2,082, since the run between the stages still needs
   repeaters for slew on M2 (46 ohm a um). Dropped.
-* K with area priced at 3 and slack given for area and power
-  (``-spend_slack 1``), without fences: 1.2% more cells, 2% less estimated
+* K with area priced at 3 and the repair allowed to spend slack on area
+  and power, without fences: 1.2% more cells, 2% less estimated
   power, and the global route ended at -27 ps on the grant broadcasts
   against -8 ps in K. Dropped, since it trades the flat margin for little.
 
