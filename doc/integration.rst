@@ -24,7 +24,7 @@ straps, and M8 and M9 carry only the top's supply grid.
 Every signal pin sits on the die edge, at least two tracks of its layer
 from the next.
 The counts and layers below are those of the routed top after its ECO
-(Run 09, layout J; the same as on H and F). Coordinates are from the die's south-west corner.
+(Run 11, layout K; the same as on J, H and F). Coordinates are from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +91,8 @@ Clock latency
 
 The insertion delays below are measured from the clock pin with extracted
 parasitics and propagated clocks, without derates. The top's figures come
-from the clock-tree report of the routed top after its ECO (Run 09,
-layout J), and the tile's from its timing views (Run 07; the tile is
+from the clock-tree report of the routed top after its ECO (Run 11,
+layout K), and the tile's from its timing views (Run 07; the tile is
 unchanged since).
 
 .. list-table::
@@ -104,28 +104,28 @@ unchanged since).
      - TT (ps)
      - FF (ps)
    * - ``core_clk`` to the top's 3,781 registers
-     - 434 to 473, mean 453
+     - 404 to 439, mean 424
      - not reported
-     - 276 to 307, mean 293
+     - 251 to 286, mean 269
    * - ``core_clk`` to the eight tile clock pins
-     - 234 to 244
+     - 201 to 212
      - not reported
-     - 146 to 151
+     - 127 to 133
    * - tile clock pin to the tile's registers, in the tile's Liberty
      - 181 to 208
      - 134 to 158
      - 108 to 131
    * - ``fabric_clk`` to the AHB slave's 72 registers
-     - 87 to 92
+     - 121 to 129
      - not reported
-     - 45 to 54
+     - 71 to 77
 
 The port budgets (see Port timing) count from the clock at the top's own
-registers, not from the clock pin. At SS that edge is about 453 ps after the edge at
+registers, not from the clock pin. At SS that edge is about 424 ps after the edge at
 ``core_clk``, so the chip's clock tree must reach the block's ``core_clk``
 pin that much earlier than the registers that talk to its ports, or the
 neighbours' budgets must allow for the difference. The same holds for
-``fabric_clk`` with about 90 ps.
+``fabric_clk`` with about 128 ps.
 
 Resets
 ------
@@ -413,8 +413,8 @@ Every file is named after its level.
      - timing model of the routed level, one corner a session, with
        extracted parasitics and propagated clocks, from the functional SDC
        without drivers, derates and uncertainty. The arcs hold the level's
-       clock tree, 221 to 235 ps in the tile and 434 to 473 ps at the top's
-       registers at SS (Run 09, layout J). The top's model reads the handed SPEF and
+       clock tree, 221 to 235 ps in the tile and 404 to 439 ps at the top's
+       registers at SS (Run 11, layout K). The top's model reads the handed SPEF and
        holds its tiles through the tile's model of the same corner, as
        sign-off times the top.
    * - netlist
@@ -435,9 +435,8 @@ top was laid out and signed off against it. Timed flat from both levels'
 netlists and handed SPEFs, the ``issue_`` outputs, which come from tile
 registers, therefore differ from the top's Liberty by up to 12 ps at SS
 and 6 ps at FF, the scan ports of the tile chains by up to 9 ps at SS, and
-every other port by less than 1 ps (Run 07, layout F; on layout J,
-Run 09, the top's Liberty lies within 3.7 ps of flat timing at every
-port).
+every other port by less than 1 ps (Run 07, layout F; for the top's
+Liberty on layout K against flat timing, see Agreement).
 
 Port references
 ~~~~~~~~~~~~~~~
@@ -454,8 +453,8 @@ and taken off the output budgets, so that every delay counts from the
 clock's edge at the block's clock port. Each corner has its own file,
 since the arrivals differ, and each file names its register and arrivals.
 At SS the top's ``core_clk`` budgets count from
-``u_store_table.g_entry[61].age_q[2]``, reached between 420.1 and 477.9 ps
-(Run 09, layout J), and the tile's from ``issue_src2_tag[3]``, between
+``u_fill_bus.g_group[5].west_q[10]``, reached between 394.3 and 452.7 ps
+(Run 11, layout K), and the tile's from ``issue_src2_tag[3]``, between
 200.0 and 236.8 ps.
 
 Agreement
@@ -467,7 +466,7 @@ and hold at FF of each mode to sign-off's within 2 ps. It also times the
 top's Liberty in place of its netlist against flat timing of both levels'
 netlists, with the parasitics that the Liberty views were written from,
 and holds the setup and hold slack of every port to within 5 ps. Both
-modes agree exactly with sign-off on Run 09, layout J, from the
+modes agree exactly with sign-off on Run 11, layout K, from the
 clean-checkout build.
 
 .. list-table::
@@ -485,14 +484,24 @@ clean-checkout build.
      - 6.7
      - 6.7
    * - ``duckweed_rs``
-     - 20.8
-     - 20.8
-     - 6.1
-     - 6.1
+     - 19.1
+     - 19.1
+     - 7.5
+     - 7.5
 
-The top's Liberty is within 3.7 ps of flat timing at every port at SS and
-within 2.8 ps at FF (Run 09, layout J), the largest differences on
-``issue_`` outputs, whose arcs pass through the tile's model.
+The second part of the check fails on layout K (Run 11). The top's
+Liberty differs from flat timing on the ``issue_`` outputs by up to
+5.6 ps of setup slack at SS (the Liberty reads less slack, on
+``issue_age[56]``) and 6.3 ps at FF (the Liberty reads more, on
+``issue_src1_tag[41]``, which has 407 ps of setup slack), against the
+check's 5 ps; hold differs by up to 4.9 ps (TT), and every other port by
+at most 2.9 ps. On layout J the largest difference was 3.7 ps. The arcs
+of these outputs pass through the tile's model, and K drives them with
+fewer repeaters (1.9 cells a bit against 5.7), so the tile's output pins
+see longer wires of the top. That the model's lumped load is what moves
+these figures is a likely cause and was not traced path by path. The
+miss stays listed; the ports with the largest differences have 318 to
+458 ps of setup slack and, for hold, 194 ps.
 
 Two cases need care when the block is timed from its views:
 
@@ -500,7 +509,8 @@ Two cases need care when the block is timed from its views:
   bounded in the SDC by ``set_max_delay -ignore_clock_latency``. The
   Liberty's arcs hold the fabric tree's latency, so timed from the Liberty
   that path shows about 70 ps more slack than in the block. It is closed
-  inside the block (58.6 ps at SS in sign-off, Run 09).
+  inside the block (58.6 ps at SS in sign-off, Run 09; not read again on
+  layout K, where sign-off's check of it passes).
 * In OpenSTA the kit's clock gates pass no clock while their test enable is
   held at 1, which leaves every gated register untimed in shift mode.
   Shift-mode timing of the netlists there needs a copy of the sequential
@@ -517,8 +527,8 @@ is left out. The top counts each tile at the tile's own figure for the
 same workload, and in the partial run the six empty tiles at the idle
 figure. The block's figures rest on the tile's own run rather than on the
 tiles' activity inside the top, so they are estimates. All figures are
-from the clean-checkout ``make signoff`` of Run 09 (layout J, commit
-b88d4c7).
+from the clean-checkout ``make signoff`` of Run 11 (layout K, commit
+91b3342).
 
 The testbench prints what each workload did over its window. Full load is
 eight dispatches and eight issues a cycle with every credit used in the
@@ -878,9 +888,11 @@ markers of the rules that stock blocks break too are counted and not
 judged. A die of more than 36 windows of 10 um is checked on a fifth of
 them, so the counts below cover 173 of the top's 864 windows and 36 of the
 tile's 78 (Run 07 for the tile, Run 07 layout F for the top). On layout
-J, Run 09, the top's not judged markers number 247,714 in 16 rules in the
-default draw of windows, and 255,380 and 250,172 in 16 rules in the draws
-of ``--seed 2`` and ``--seed 3``; none is judged in any of the three.
+K, Run 11, the top's not judged markers number 217,859 in 18 rules in the
+default draw of windows, and none is judged; the other draws were not run
+on K. On layout J, Run 09, they numbered 247,714 in 16 rules in the
+default draw, and 255,380 and 250,172 in 16 rules in the draws of
+``--seed 2`` and ``--seed 3``; none was judged in any of the three.
 
 .. list-table::
    :header-rows: 1
@@ -920,20 +932,25 @@ of ``--seed 2`` and ``--seed 3``; none is judged in any of the three.
 On layout F one rule outside these classes failed on the top: V6.S.1-2-3
 (V6 cuts at least 45 nm apart), with 27,089 markers in the V6 arrays of
 the grid's M2-to-M7 via stacks. Those stacks now keep 78 nm between cuts,
-and layouts H and J have no judged marker (Runs 08 and 09). The tile has none. A
+and layouts H, J and K have no judged marker (Runs 08, 09 and 11). The tile has none. A
 chip-level run of the same deck will find the markers of the classes above
 inside the block as well.
 
 Status
 ------
 
-Both levels pass their whole sign-off (``SIGNOFF PASS rs_tile`` and
-``SIGNOFF PASS duckweed_rs``, Run 09, one ``make signoff`` of a clean
-checkout at commit b88d4c7), and ``signoff run --release`` passes at both
-levels on the same checkout. The project's own checks pass, flat timing
-across the hierarchy included (SS setup +3.5 ps, FF hold +5.7 ps). The top
+Both levels pass their whole sign-off (``SIGNOFF PASS rs_tile`` with 27
+passed and ``SIGNOFF PASS duckweed_rs`` with 29, Run 11, one ``make
+signoff`` of a clean checkout at commit 91b3342 with ``--record``, which
+ended with no failed step), and ``signoff run --release`` passes at both
+levels on a clean checkout with that run's record (the tile at 124ddac and the top at 8c59a53; the commits after 8c59a53 change only documents, run records and a log excerpt). The
+project's own checks in ``make signoff`` pass, flat timing across the
+hierarchy included (SS setup +17.3 ps, SS hold +18.8 ps, FF hold
++7.6 ps). ``make views-check``, which ``make signoff`` does not run, fails
+on layout K: the top's Liberty differs from flat timing by up to 6.3 ps at
+the ``issue_`` outputs, against its 5 ps (see Agreement). The top
 was laid out against tile views that hold the tile's inner OCV in their
 checks (see the specification, Libraries and corners); the tile views that
 are handed on have no derates, as every view here, so an integrator who
 times paths into a tile from its view alone sees up to 42 ps more setup
-slack than flat timing gives. Release 1.0 is this state.
+slack than flat timing gives. Release 1.1 is this state.

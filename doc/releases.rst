@@ -26,6 +26,11 @@ the commit alone.
      - runs 09 and 10
      - SIGNOFF PASS, release run 28 passed
      - SIGNOFF PASS, release run 30 passed
+   * - 1.1
+     - @@RELCOMMIT (layouts 91b3342, sign-off record 8c59a53)
+     - run 11
+     - SIGNOFF PASS, 27 passed (release run 28 passed)
+     - SIGNOFF PASS, 29 passed (release run 30 passed)
 
 Release 1.0
 -----------
@@ -84,3 +89,37 @@ the rename rules; flat setup margin at SS of +3.5 ps (``u_tile7`` to
 without derates and the tile Liberty from the layout flow's extraction;
 and the checks that sign-off leaves out or does not judge, as listed in
 the README under Open items.
+
+Release 1.1
+-----------
+
+The top's layout K (run 11), which takes out most of the top's timing and
+slew repair: the layout flow's crosstalk cures are turned off in the top's
+repair, since neither the specification nor sign-off asks for crosstalk
+margins, and the grant chains are built after the repair's buffers and
+inverter pairs are taken out. The RTL, the testbench, the tile's layout,
+the die, the tile positions, the pins and the layers are those of 1.0.
+One ``make signoff`` of a clean checkout at 91b3342 into an empty build
+folder, with ``--record``, built both layouts and ended with no failed
+step; its record is 8c59a53, which changes only the top's rows.
+``signoff run --release`` passed at both levels on clean checkouts of
+124ddac (the tile) and 8c59a53 (the top), with that build's layouts.
+
+Figures of the release, against 1.0: the top's placed cells 40,596
+(59,731); the top's own cells 18.444 mW at full load (24.628) and
+4.492 mW at idle (6.063); block power 70.813 mW (76.997); the top's cell
+area 5,228 um2 (7,062); top setup +19.1 ps (+20.8) and hold +7.5 ps
+(+6.1); the tile unchanged at +4.9 ps setup and +6.7 ps hold; flat timing
++17.3 ps setup at SS (+3.5) and +7.6 ps hold at FF (+5.7); idle 7.9% and
+partial load 28.8% of full load; static drop 1.65% and 1.36% at the top,
+1.83% and 1.56% for the block (2.29% and 1.95% at 1.25 times); SLVT
+24.6% of cells, 12,525 at the top (20,190).
+
+Left open in 1.1: the top's Liberty against flat timing misses the views
+check's 5 ps at the ``issue_`` outputs (6.3 ps at FF, 5.6 ps at SS); the
+other draws of DRC windows were not run on layout K; survivors 91, 94 and
+101; no detection of a breach of the rename rules; tile views without
+derates and the tile Liberty from the layout flow's extraction; and the
+checks that sign-off leaves out or does not judge, as listed in the README
+under Open items. The flat setup margin of 1.0 (+3.5 ps) is no longer
+open.

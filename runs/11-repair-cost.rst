@@ -292,3 +292,130 @@ at full load, the fill bus from 4.789 to 3.183 (2.929 to 1.942 at idle),
 the tile outputs to ``issue_`` from 3.183 to 1.732, the wakeup and cancel
 fan-out from 3.544 to 3.094, and the clock tree from 2.590 to 2.252 (1.375
 to 1.154 at idle); the table by unit is in the integration notes (Power).
+
+Release 1.1
+-----------
+
+One ``make signoff`` of a clean checkout at commit 91b3342, into an empty
+build folder with ``SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8``, built both
+layouts and ended with ``failed steps: none`` after 10,729 s (2 h 59 min,
+with other runs beside it). The tile's layout came out as release 1.0's,
+with the same figures in ``runs/signoff.csv``, and the top's routed DEF
+after the ECO is byte for byte the one that the experiment built (md5
+8432644d), so every layout figure above is the release's. The record was
+committed as 8c59a53; it changes only the top's rows: cell area 7,062.06
+to 5,228.23 um2, block power 76.997 to 70.813 mW, setup slack +20.8 to
++19.1 ps, hold slack +6.1 to +7.5 ps and wire length 1.233 to 1.125 m.
+
+Sign-off in that run::
+
+  SIGNOFF PASS rs_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS duckweed_rs: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 4061 s
+          note: 217859 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The top's worst setup is +19.1 ps at SS and its worst hold +7.5 ps at FF
+(function mode at FF: hold +7.5 ps; at TT +13.6; at SS +17.6). The
+release runs (``signoff run --release``), each on a clean checkout with
+the release build's layouts copied in, the tile's at 124ddac and the
+top's at 8c59a53::
+
+  SIGNOFF PASS rs_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS duckweed_rs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their record checks passed (19 of 19 figures of the tile, 20 of 20 of the
+top, within 2% of ``runs/signoff.csv``), and the top's deck run again
+found no judged marker and 217,859 not judged in 18 rules.
+
+The project's own checks in the same ``make signoff``:
+
+* flat timing across the hierarchy: SS setup +17.3 ps, SS hold +18.8 ps,
+  FF hold +7.6 ps, FF setup +240.3 ps; its fault (a hold buffer taken
+  out) fails at -8.5 ps;
+* scan shift through all 20 chains and reset from unknown at both levels
+  pass, and each of their faults fails;
+* power: idle 7.9% and partial load 28.8% of 70.813 mW; static drop at
+  the top 1.65% VDD and 1.36% VSS, in the tile 0.18% and 0.20%;
+* power breakdown: ``PASS placed cells: 40596 against at most 45000``,
+  ``PASS full load: 18.444 against at most 20.000``, ``PASS idle: 4.492
+  against at most 5.000``;
+* SLVT 24.6% of 259,916 cells; the top's 12,525 SLVT cells against 20,190
+  in 1.0;
+* the clock tree at SS: the top's 3,781 registers at 404 to 439 ps, the
+  eight tile clock pins at 201 to 212 ps.
+
+``make views`` and ``make views-check`` ran afterwards on a copy of the
+release build. The views at both levels equal sign-off's worst setup and
+hold in both modes (tile +4.9 and +6.7 ps, top +19.1 and +7.5 ps). The
+second part of the check, the top's Liberty against flat timing port by
+port, fails::
+
+  FAIL SS issue_age[56] setup: 318.6 ps from the view, 324.1 ps flat
+  FAIL FF issue_src1_tag[41] setup: 413.4 ps from the view, 407.1 ps flat
+  timing view against flat timing, within 5 ps: FAIL
+
+Every other port group is within 2.9 ps. On layout J the largest
+difference was 3.7 ps. The arcs of the ``issue_`` outputs pass through
+the tile's Liberty, and layout K drives these outputs with 1.9 repeaters
+a bit against 5.7 in J, so the tile's output pins see more of the top's
+wire. The model's lumped output load is the likely cause; it was not
+traced path by path. The check stays as it is and the miss is listed in
+the README.
+
+Targets and what is held
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (runs 09, 10)
+     - 1.1 (this run)
+     - bound
+   * - top placed cells
+     - 59,731
+     - 40,596
+     - at most 45,000
+   * - top's own cells, full load
+     - 24.628 mW
+     - 18.444 mW
+     - at most 20.0 mW
+   * - top's own cells, idle
+     - 6.063 mW
+     - 4.492 mW
+     - at most 5.0 mW
+   * - block power at full load (``power_mw``)
+     - 76.997 mW
+     - 70.813 mW
+     - at most 72.4 mW
+   * - top's ``cell_area_um2``
+     - 7,062 um2
+     - 5,228 um2
+     - at most 7,062 um2
+   * - flat timing, SS setup and FF hold
+     - +3.5 ps, +5.7 ps
+     - +17.3 ps, +7.6 ps
+     - at least +3.5 and +5.7 ps
+   * - idle and partial load, of full load
+     - 9.3%, 30.2%
+     - 7.9%, 28.8%
+     - at most 15% and 40%
+   * - SLVT share of the block; SLVT cells at the top
+     - 25.6%; 20,190
+     - 24.6%; 12,525
+     - at most 35%; at most 20,190
+   * - static drop, block at 1.25 times full load (VDD, VSS)
+     - 1.92%, 2.13%
+     - 2.29%, 1.95%
+     - at most 3%
+   * - die, tile positions, channels, pin edges, layers
+     - 
+     - unchanged
+     - unchanged
+
+The die, the tile positions, the pins and the layers come from the same
+floorplan and pin scripts as in 1.0, and the pin count by edge and layer
+of the routed top is the same (integration notes, Pins). The RTL and
+``tb/`` are unchanged since 1.0; sign-off's lock check compares ``tb/``
+with its locked copy and passes.

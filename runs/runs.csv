@@ -34,7 +34,10 @@ run,commit,level,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,re
 10,7fd79c5,duckweed_rs,signoff run --release (clean checkout; layout J of run 09),+20.8,0,+6.1 (FF),284,0 (deck; 247714 in stock rules not judged),7062.1 cells 83512 die,59731 placed,10-release-1.0.1.rst
 10,7fd79c5,both,make signoff (clean checkout; layouts of run 09 found up to date; failed steps: none; 8385 s),+20.8,0,+6.1 (FF),284,0 (deck; 247714 in stock rules not judged),7062.1 cells 83512 die,59731 placed,10-release-1.0.1.rst
 11,b88d4c7,duckweed_rs,global route (J from run 09's build read again for the repair census; stage power estimate 20.32 mW),-22.4,-0.178,not run,284,not run,not read,59824 placed,11-repair-cost.rst
-11,72ff561,duckweed_rs,global route (K: crosstalk cures off; stage power estimate 16.08 mW),-8.2,-0.032,not run,896,not run,not read,40545 placed,11-repair-cost.rst
-11,72ff561,duckweed_rs,global route (K with fill stages fenced and area priced at 3; estimate 16.95 mW; dropped),-7.0,-0.025,not run,536,not run,not read,43927 placed,11-repair-cost.rst
-11,72ff561,duckweed_rs,global route (K with area priced at 3 and slack spent; estimate 15.74 mW; dropped),-27.3,-0.067,not run,660,not run,not read,41794 placed,11-repair-cost.rst
-11,72ff561,duckweed_rs,route and ECO (K; sign-off --only slack electrical passed; flat setup +17.3 SS; hold +7.6 FF),not read,0,not read,896,0 (router),5228.2,40596 placed,11-repair-cost.rst
+11,94590a9,duckweed_rs,global route (K: crosstalk cures off; stage power estimate 16.08 mW),-8.2,-0.032,not run,896,not run,not read,40545 placed,11-repair-cost.rst
+11,72ff561 and patch,duckweed_rs,global route (K with fill stages fenced and area priced at 3; estimate 16.95 mW; dropped),-7.0,-0.025,not run,536,not run,not read,43927 placed,11-repair-cost.rst
+11,72ff561 and patch,duckweed_rs,global route (K with area priced at 3 and slack spent; estimate 15.74 mW; dropped),-27.3,-0.067,not run,660,not run,not read,41794 placed,11-repair-cost.rst
+11,94590a9,duckweed_rs,route and ECO (K; sign-off --only slack electrical passed; flat setup +17.3 SS; hold +7.6 FF),not read,0,not read,896,0 (router),5228.2,40596 placed,11-repair-cost.rst
+11,91b3342,both,make signoff (clean checkout; empty build folder; --record; failed steps: none; 10729 s),+19.1,0,+7.5 (FF),896,0 (deck; 217859 in stock rules not judged),5228.2 cells 83512 die,40596 placed,11-repair-cost.rst
+11,124ddac,rs_tile,signoff run --release (clean checkout; layout of the release build),+4.9,0,+6.7 (FF),0,0 (deck; 12044 in stock rules not judged),3713.7,27415 placed,11-repair-cost.rst
+11,8c59a53,duckweed_rs,signoff run --release (clean checkout; layout K of the release build),+19.1,0,+7.5 (FF),896,0 (deck; 217859 in stock rules not judged),5228.2 cells 83512 die,40596 placed,11-repair-cost.rst
