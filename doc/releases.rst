@@ -27,7 +27,7 @@ the commit alone.
      - SIGNOFF PASS, release run 28 passed
      - SIGNOFF PASS, release run 30 passed
    * - 1.1
-     - @@RELCOMMIT (layouts 91b3342, sign-off record 8c59a53)
+     - a4b9e88 (layouts 91b3342, sign-off record 8c59a53)
      - run 11
      - SIGNOFF PASS, 27 passed (release run 28 passed)
      - SIGNOFF PASS, 29 passed (release run 30 passed)

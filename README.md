@@ -17,7 +17,7 @@ The floorplan of the routed top after its ECO (run 11, layout K) is drawn
 to scale from its DEF by `make picture`. The grey areas are the top's own
 cells.
 
-**Status: signed off, release 1.1 (commit @@RELCOMMIT).** Both levels
+**Status: signed off, release 1.1 (commit a4b9e88).** Both levels
 pass their whole sign-off from one `make signoff` of a clean checkout at
 91b3342 with `--record` (`SIGNOFF PASS rs_tile`, `SIGNOFF PASS
 duckweed_rs`, run 11), which ended with no failed step, flat timing
