@@ -495,12 +495,13 @@ Liberty differs from flat timing on the ``issue_`` outputs by up to
 ``issue_age[56]``) and 6.3 ps at FF (the Liberty reads more, on
 ``issue_src1_tag[41]``, which has 407 ps of setup slack), against the
 check's 5 ps; hold differs by up to 4.9 ps (TT), and every other port by
-at most 2.9 ps. On layout J the largest difference was 3.7 ps. The arcs
-of these outputs pass through the tile's model, and K drives them with
-fewer repeaters (1.9 cells a bit against 5.7), so the tile's output pins
-see longer wires of the top. That the model's lumped load is what moves
-these figures is a likely cause and was not traced path by path. The
-miss stays listed; the ports with the largest differences have 318 to
+at most 2.9 ps. On layout J the largest difference was 3.7 ps. The two worst ports were traced in both timers: on each, the tile's
+output buffer (a BUFx2 inside ``u_tile5``) drives about 25 fF of the top's
+wire to a small repeater, 44 to 46 ps of wire delay away, and the slew at
+the far end is 150 ps at FF and 210 ps at SS. Flat timing computes that
+wire with the tile's driver on one RC tree; the top's Liberty joins the
+tile's Liberty, which gives delay and slew at the tile's pin for a lumped
+load, to the top's wire, and the two differ there by 5 to 6 ps. The miss stays listed; the ports with the largest differences have 318 to
 458 ps of setup slack and, for hold, 194 ps.
 
 Two cases need care when the block is timed from its views:

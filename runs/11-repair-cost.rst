@@ -356,12 +356,15 @@ port, fails::
   timing view against flat timing, within 5 ps: FAIL
 
 Every other port group is within 2.9 ps. On layout J the largest
-difference was 3.7 ps. The arcs of the ``issue_`` outputs pass through
-the tile's Liberty, and layout K drives these outputs with 1.9 repeaters
-a bit against 5.7 in J, so the tile's output pins see more of the top's
-wire. The model's lumped output load is the likely cause; it was not
-traced path by path. The check stays as it is and the miss is listed in
-the README.
+difference was 3.7 ps. The two worst ports were traced in both timers: on each, the tile's
+output buffer (a BUFx2 inside ``u_tile5``) drives about 25 fF of the top's
+wire to a small repeater, 44 to 46 ps of wire delay away, and the slew at
+the far end is 150 ps at FF and 210 ps at SS. Flat timing computes that
+wire with the tile's driver on one RC tree; the top's Liberty joins the
+tile's Liberty, which gives delay and slew at the tile's pin for a lumped
+load, to the top's wire, and the two differ there by 5 to 6 ps. The paths were reported with the check's own
+timing setup, one port at a time, from the views folder of the release
+build. The check stays as it is and the miss is listed in the README.
 
 Targets and what is held
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -89,7 +89,7 @@ come from run 11 and its release runs unless the item names another run.
 | equivalence | compared only with `scan_en` at 0, and `scan_out` not compared; the scan paths are covered by the scan shift simulation through every chain | 11 |
 | clock-domain crossings | the static crossing `u_tile*.free_count` is listed with its reason and not verified; the shift mode is not searched | 11 |
 | LVS | the kit has no LVS deck: metal and vias are traced to the cells' pins, no device is extracted, and the tiles are not traced inside at the top | 11 |
-| top's Liberty against flat timing (own check, `make views-check`) | fails on layout K: the `issue_` outputs differ by up to 5.6 ps of setup slack at SS and 6.3 ps at FF, against the check's 5 ps, on ports with 318 to 458 ps of setup slack; every other port is within 2.9 ps. The cause is not traced; a likely one is the tile model's lumped output load, now that these outputs drive longer wires with fewer repeaters | 11 |
+| top's Liberty against flat timing (own check, `make views-check`) | fails on layout K: the `issue_` outputs differ by up to 5.6 ps of setup slack at SS and 6.3 ps at FF, against the check's 5 ps, on ports with 318 to 458 ps of setup slack; every other port is within 2.9 ps. On both failing ports the tile's BUFx2 output drives about 25 fF of the top's wire, 44 to 46 ps long, to a small repeater (slew at its end 150 ps at FF, 210 ps at SS); flat timing computes it as one RC tree, the Liberty as the tile's lumped-load arc joined to the top's wire | 11 |
 | DRC | the deck runs on 173 of the top's 864 windows (36 of the tile's 78), and 217,859 markers in 18 rules that stock blocks also break (12,044 in 9 in the tile) are not judged; other draws of windows were not run on layout K (two on layout J found no judged marker) | 11, 09 |
 | fanout | no limit, since neither the Liberty nor the SDC sets one | 11 |
 | power | glitch power is left out (the activity comes from a simulation without cell delays), and the block's power counts every tile at the figure of the tile's own run of the same workload | 11 |
