@@ -41,7 +41,8 @@ one `make signoff` on a clean checkout at commit 91b3342, with
 folder. The tile's layout, the RTL and the testbench are those of release
 1.0, so rows of the tile and of function cite run 09, where they were
 first measured, and run 10 for the bench, coverage and mutant figures;
-run 11 measured the same figures again.
+run 11's sign-off passed the same checks again, with the same bench
+figures in its record and the same mutant survivors.
 `runs/runs.csv` gives the commit of every layout. Timing is sign-off's, at
 SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold, with extracted
 parasitics, 5% derates and 32 ps and 8 ps of uncertainty, unless the row
