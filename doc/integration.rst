@@ -890,8 +890,9 @@ judged. A die of more than 36 windows of 10 um is checked on a fifth of
 them, so the counts below cover 173 of the top's 864 windows and 36 of the
 tile's 78 (Run 07 for the tile, Run 07 layout F for the top). On layout
 K, Run 11, the top's not judged markers number 217,859 in 18 rules in the
-default draw of windows, and none is judged; the other draws were not run
-on K. On layout J, Run 09, they numbered 247,714 in 16 rules in the
+default draw of windows, and 227,981 in 15 rules and 218,464 in 16 rules
+in the draws of ``--seed 2`` and ``--seed 3``; none is judged in any of
+the three. On layout J, Run 09, they numbered 247,714 in 16 rules in the
 default draw, and 255,380 and 250,172 in 16 rules in the draws of
 ``--seed 2`` and ``--seed 3``; none was judged in any of the three.
 

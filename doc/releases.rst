@@ -116,8 +116,7 @@ partial load 28.8% of full load; static drop 1.65% and 1.36% at the top,
 24.6% of cells, 12,525 at the top (20,190).
 
 Left open in 1.1: the top's Liberty against flat timing misses the views
-check's 5 ps at the ``issue_`` outputs (6.3 ps at FF, 5.6 ps at SS); the
-other draws of DRC windows were not run on layout K; survivors 91, 94 and
+check's 5 ps at the ``issue_`` outputs (6.3 ps at FF, 5.6 ps at SS); survivors 91, 94 and
 101; no detection of a breach of the rename rules; tile views without
 derates and the tile Liberty from the layout flow's extraction; and the
 checks that sign-off leaves out or does not judge, as listed in the README

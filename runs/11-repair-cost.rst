@@ -326,7 +326,11 @@ top's at 8c59a53::
 
 Their record checks passed (19 of 19 figures of the tile, 20 of 20 of the
 top, within 2% of ``runs/signoff.csv``), and the top's deck run again
-found no judged marker and 217,859 not judged in 18 rules.
+found no judged marker and 217,859 not judged in 18 rules. Two more
+draws of the deck's windows on the release layout (``signoff run --only
+drc --seed 2`` and ``--seed 3``, each on its own folder, at 8c59a53)
+passed as well: no judged marker, and 227,981 markers in 15 and 218,464
+in 16 rules that stock blocks break too.
 
 The project's own checks in the same ``make signoff``:
 

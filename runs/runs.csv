@@ -41,3 +41,5 @@ run,commit,level,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,re
 11,91b3342,both,make signoff (clean checkout; empty build folder; --record; failed steps: none; 10729 s),+19.1,0,+7.5 (FF),896,0 (deck; 217859 in stock rules not judged),5228.2 cells 83512 die,40596 placed,11-repair-cost.rst
 11,124ddac,rs_tile,signoff run --release (clean checkout; layout of the release build),+4.9,0,+6.7 (FF),0,0 (deck; 12044 in stock rules not judged),3713.7,27415 placed,11-repair-cost.rst
 11,8c59a53,duckweed_rs,signoff run --release (clean checkout; layout K of the release build),+19.1,0,+7.5 (FF),896,0 (deck; 217859 in stock rules not judged),5228.2 cells 83512 die,40596 placed,11-repair-cost.rst
+11,8c59a53,duckweed_rs,signoff run --only drc --seed 2 (layout K of the release build),not run,not run,not run,896,0 (deck; 227981 in 15 stock rules not judged),5228.2 cells 83512 die,40596 placed,11-repair-cost.rst
+11,8c59a53,duckweed_rs,signoff run --only drc --seed 3 (layout K of the release build),not run,not run,not run,896,0 (deck; 218464 in 16 stock rules not judged),5228.2 cells 83512 die,40596 placed,11-repair-cost.rst

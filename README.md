@@ -68,7 +68,7 @@ says otherwise.
 | die | near-square, aspect at most 1.2 | 264.816 x 315.360 um, 83,512 um2, aspect 1.191 | 11 |
 | channels | at most 12 um | 11.664 um | 07 |
 | routing | tile M1 to M6, top to M7, grid to M9 | tile M2 to M5, top M2 to M7; no router violation at either level | 11 |
-| DRC | no class of error beyond a stock block's | no judged marker at either level (at the top in the default draw of windows; on layout J in three draws) | 11, 09 |
+| DRC | no class of error beyond a stock block's | no judged marker at either level, in three draws of windows at the top | 11 |
 | static IR drop at full load | 0.3% tile, 2.1% top (3% block at 1.25 times full load) | tile 0.18% VDD, 0.20% VSS; top 1.65% VDD, 1.36% VSS; block 2.29% VDD and 1.95% VSS at 1.25 times | 11 |
 | idle and partial-load power (own script) | at most 15% and 40% of full load | idle 7.9%, partial 28.8% of 70.8 mW | 11 |
 | SLVT share (own script) | at most 35% of cells | 24.6% of 259,916 cells (top alone 30.9%, each tile 23.4%) | 11 |
@@ -91,7 +91,7 @@ come from run 11 and its release runs unless the item names another run.
 | clock-domain crossings | the static crossing `u_tile*.free_count` is listed with its reason and not verified; the shift mode is not searched | 11 |
 | LVS | the kit has no LVS deck: metal and vias are traced to the cells' pins, no device is extracted, and the tiles are not traced inside at the top | 11 |
 | top's Liberty against flat timing (own check, `make views-check`) | fails on layout K: the `issue_` outputs differ by up to 5.6 ps of setup slack at SS and 6.3 ps at FF, against the check's 5 ps, on ports with 318 to 458 ps of setup slack; every other port is within 2.9 ps. On both failing ports the tile's BUFx2 output drives about 25 fF of the top's wire, 44 to 46 ps long, to a small repeater (slew at its end 150 ps at FF, 210 ps at SS); flat timing computes it as one RC tree, the Liberty as the tile's lumped-load arc joined to the top's wire | 11 |
-| DRC | the deck runs on 173 of the top's 864 windows (36 of the tile's 78), and 217,859 markers in 18 rules that stock blocks also break (12,044 in 9 in the tile) are not judged; other draws of windows were not run on layout K (two on layout J found no judged marker) | 11, 09 |
+| DRC | the deck runs on 173 of the top's 864 windows (36 of the tile's 78), and 217,859 markers in 18 rules that stock blocks also break (12,044 in 9 in the tile) are not judged; two more draws of windows on the top found no judged marker (227,981 markers in 15 stock rules and 218,464 in 16) | 11 |
 | fanout | no limit, since neither the Liberty nor the SDC sets one | 11 |
 | power | glitch power is left out (the activity comes from a simulation without cell delays), and the block's power counts every tile at the figure of the tile's own run of the same workload | 11 |
 | corners | one set of RC rules serves the slow and the fast corner | 11 |
