@@ -92,6 +92,7 @@ come from run 11 and its release runs unless the item names another run.
 | LVS | the kit has no LVS deck: metal and vias are traced to the cells' pins, no device is extracted, and the tiles are not traced inside at the top | 11 |
 | top's Liberty against flat timing (own check, `make views-check`) | fails on layout K: the `issue_` outputs differ by up to 5.6 ps of setup slack at SS and 6.3 ps at FF, against the check's 5 ps, on ports with 318 to 458 ps of setup slack; every other port is within 2.9 ps. On both failing ports the tile's BUFx2 output drives about 25 fF of the top's wire, 44 to 46 ps long, to a small repeater (slew at its end 150 ps at FF, 210 ps at SS); flat timing computes it as one RC tree, the Liberty as the tile's lumped-load arc joined to the top's wire | 11 |
 | DRC | the deck runs on 173 of the top's 864 windows (36 of the tile's 78), and 217,859 markers in 18 rules that stock blocks also break (12,044 in 9 in the tile) are not judged; two more draws of windows on the top found no judged marker (227,981 markers in 15 stock rules and 218,464 in 16) | 11 |
+| crosstalk | sign-off times every path without coupling between neighbouring wires, and since layout K the top's timing repair runs without the layout tool's crosstalk cures, so no figure in this release says how far switching neighbours move the long nets of the top (grant broadcasts, allocation buses, fill bus, `issue_` outputs, wakeup and cancel fan-out) | 11 |
 | fanout | no limit, since neither the Liberty nor the SDC sets one | 11 |
 | power | glitch power is left out (the activity comes from a simulation without cell delays), and the block's power counts every tile at the figure of the tile's own run of the same workload | 11 |
 | corners | one set of RC rules serves the slow and the fast corner | 11 |
