@@ -15,6 +15,9 @@ set_wire_rc -clock -layer M5
 set gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
 set_false_path -setup -through [get_pins -of_objects $gates -filter "name == SE"]
 
+# ISSUE OUTPUTS
+source $::env(ISSUE_DRIVER_TCL)
+
 # GRANT BROADCASTS
 source $::env(GRANT_TREE_TCL)
 
