@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/netsim.mk
 include tools/flat_timing.mk
+include tools/crosstalk.mk
 include tools/checks.mk
 -include model/model.mk
 
@@ -78,7 +79,7 @@ $(TOP_BUMPS): $(BUILD_DIR)/duckweed_rs/eco/final.stamp scripts/bump_sources.py f
 signoff-layout: tile-gds tile-views top-eco $(TOP_BUMPS)
 
 SIGNOFF_STEPS := signoff-tile signoff-top netsim-tile netsim-top netsim-faults-tile netsim-faults-top flat-timing flat-timing-fault \
-  power-ratios power-breakdown slvt-share tile-clock-tree top-clock-tree check-faults
+  crosstalk-timing crosstalk-timing-fault noise-bound noise-bound-fault power-ratios power-breakdown slvt-share tile-clock-tree top-clock-tree check-faults
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a release run.
 SIGNOFF_FLAGS ?=
@@ -118,6 +119,88 @@ picture: $(BUILD_DIR)/duckweed_rs/eco/final.stamp $(TILE_VIEWS)/rs_tile.lef scri
 include tools/views.mk
 views: signoff-layout
 	$(MAKE) --no-print-directory view-files
+
+# CROSSTALK GLITCH BOUND
+# Every net into a register, clock-gate or clock pin of both levels is
+# bounded against the DC noise margin of the kit's INVx1, from sign-off's own
+# netlists and parasitics. Sign-off writes them under build/signoff, so
+# NOISE_SIGNOFF stays with LAYOUT_DIR when BUILD_DIR moves.
+NGSPICE ?= ngspice
+PDK_ROOT ?= /opt/pdk
+NOISE_DIR = $(BUILD_DIR)/noise
+NOISE_SIGNOFF = $(LAYOUT_DIR)/signoff
+NOISE_TILE_VIEWS = $(LAYOUT_DIR)/rs_tile/views
+NOISE_CORNERS := SS FF
+NOISE_LIB_FILES := AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz
+noise_libs = $(foreach flavour,RVT LVT SLVT,$(foreach file,$(NOISE_LIB_FILES),\
+  --liberty $(1) $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(subst %,$(flavour)_$(1)_nldm,$(file))))
+noise_driver = $(shell sed -n 's|^set_driving_cell -lib_cell \([A-Za-z0-9_]*\) -pin \([A-Za-z0-9_]*\) .*|\1/\2|p' constraints/$(1).func.sdc)
+
+# NOISE MARGIN
+# One ngspice run a corner, at the supply and temperature of its Liberty.
+NOISE_SUPPLY_SS := 0.63
+NOISE_SUPPLY_FF := 0.77
+NOISE_TEMPERATURE_SS := 100
+NOISE_TEMPERATURE_FF := 0
+NOISE_MARGINS := $(foreach corner,$(NOISE_CORNERS),$(NOISE_DIR)/margin/$(corner)/margin.log)
+
+$(NOISE_MARGINS): $(NOISE_DIR)/margin/%/margin.log: flow/noise_margin.sp scripts/noise_bound.py
+	mkdir -p $(@D)
+	echo "osdi $(PDK_ROOT)/asap7/models/osdi/bsimcmg.osdi" > $(@D)/.spiceinit
+	printf '.include %s\n.param supply=%s\n.csparam supply=%s\n.csparam temperature=%s\n.temp %s\n' \
+	  $(PDK_ROOT)/asap7/models/ngspice/7nm_$*.pm $(NOISE_SUPPLY_$*) $(NOISE_SUPPLY_$*) \
+	  $(NOISE_TEMPERATURE_$*) $(NOISE_TEMPERATURE_$*) > $(@D)/corner.sp
+	for flavour in R L SL; do \
+	  $(PYTHON) scripts/noise_bound.py kit-cell $(PDK_ROOT)/asap7/netlist/asap7sc7p5t_28_$$flavour.sp \
+	    INVx1_ASAP7_75t_$$flavour --output $(@D)/INVx1_ASAP7_75t_$$flavour.sp || exit 1; done
+	cd $(@D) && $(NGSPICE) -b $(CURDIR)/flow/noise_margin.sp > margin.log.part 2>&1 || { tail -5 margin.log.part; exit 1; }
+	mv $@.part $@
+
+# LEVELS
+# noise_scan: LEVEL, OUTPUT, SPEF folder, further options
+noise_scan = $(PYTHON) scripts/noise_bound.py scan --level $(1) --netlist $(NOISE_SIGNOFF)/$(1)/layout/final.v \
+  $(foreach corner,$(NOISE_CORNERS),--spef $(corner)=$(3)/$(corner).spef --margins $(corner)=$(NOISE_DIR)/margin/$(corner)/margin.log \
+  $(call noise_libs,$(corner))) --port-driver $(call noise_driver,$(1)) $(4) --output $(2)
+NOISE_BLOCK_LIBS := $(foreach corner,$(NOISE_CORNERS),--block-liberty $(corner) $(NOISE_TILE_VIEWS)/rs_tile_$(subst SS,ss,$(subst FF,ff,$(corner))).lib)
+
+$(NOISE_DIR)/rs_tile.json: $(NOISE_SIGNOFF)/rs_tile/layout/final.v $(foreach corner,$(NOISE_CORNERS),$(NOISE_SIGNOFF)/rs_tile/parasitics/$(corner).spef) \
+  $(NOISE_MARGINS) scripts/noise_bound.py
+	mkdir -p $(@D)
+	$(call noise_scan,rs_tile,$@.part,$(NOISE_SIGNOFF)/rs_tile/parasitics) > $(@:.json=.log) 2>&1 || { cat $(@:.json=.log); exit 1; }
+	mv $@.part $@
+
+$(NOISE_DIR)/duckweed_rs.json: $(NOISE_SIGNOFF)/duckweed_rs/layout/final.v $(foreach corner,$(NOISE_CORNERS),$(NOISE_SIGNOFF)/duckweed_rs/parasitics/$(corner).spef) \
+  $(NOISE_TILE_VIEWS)/rs_tile_ss.lib $(NOISE_TILE_VIEWS)/rs_tile_ff.lib $(NOISE_MARGINS) scripts/noise_bound.py
+	mkdir -p $(@D)
+	$(call noise_scan,duckweed_rs,$@.part,$(NOISE_SIGNOFF)/duckweed_rs/parasitics,$(NOISE_BLOCK_LIBS)) > $(@:.json=.log) 2>&1 \
+	  || { cat $(@:.json=.log); exit 1; }
+	mv $@.part $@
+
+.PHONY: noise-bound noise-bound-fault
+noise-bound: $(NOISE_DIR)/rs_tile.json $(NOISE_DIR)/duckweed_rs.json
+	$(PYTHON) scripts/noise_bound.py report $^ > $(NOISE_DIR)/report.txt; status=$$?; cat $(NOISE_DIR)/report.txt; exit $$status
+
+# FAULTS
+# A register data net of the tile that passes is given a large coupling and
+# almost no ground capacitance, and a cut copy of the tile's SPEF must be
+# refused.
+NOISE_FAULTS = $(NOISE_DIR)/faults
+noise-bound-fault: $(NOISE_DIR)/rs_tile.json tests/cases/noise_victim_coupled.sh
+	mkdir -p $(NOISE_FAULTS)/coupled $(NOISE_FAULTS)/cut
+	cp $(NOISE_SIGNOFF)/rs_tile/parasitics/SS.spef $(NOISE_FAULTS)/coupled/SS.spef
+	tests/cases/noise_victim_coupled.sh $(NOISE_FAULTS)/coupled/SS.spef > $(NOISE_FAULTS)/victim.txt
+	cp $(NOISE_FAULTS)/coupled/SS.spef $(NOISE_FAULTS)/coupled/FF.spef
+	$(PYTHON) scripts/noise_bound.py report $(NOISE_DIR)/rs_tile.json > $(NOISE_FAULTS)/intact.log || true
+	! grep -F "FAIL rs_tile SS $$(cat $(NOISE_FAULTS)/victim.txt):" $(NOISE_FAULTS)/intact.log
+	$(call noise_scan,rs_tile,$(NOISE_FAULTS)/coupled.json,$(NOISE_FAULTS)/coupled) > $(NOISE_FAULTS)/coupled_scan.log 2>&1 \
+	  || { cat $(NOISE_FAULTS)/coupled_scan.log; exit 1; }
+	! $(PYTHON) scripts/noise_bound.py report $(NOISE_FAULTS)/coupled.json > $(NOISE_FAULTS)/coupled.log
+	grep -F "FAIL rs_tile SS $$(cat $(NOISE_FAULTS)/victim.txt): first-order bound" $(NOISE_FAULTS)/coupled.log
+	head -c 40000000 $(NOISE_SIGNOFF)/rs_tile/parasitics/SS.spef > $(NOISE_FAULTS)/cut/SS.spef
+	cp $(NOISE_FAULTS)/cut/SS.spef $(NOISE_FAULTS)/cut/FF.spef
+	! $(call noise_scan,rs_tile,$(NOISE_FAULTS)/cut.json,$(NOISE_FAULTS)/cut) > $(NOISE_FAULTS)/cut.log 2>&1
+	grep -E '^FAIL .*/cut/SS.spef(:[0-9]+: unparsed|: ends inside net)' $(NOISE_FAULTS)/cut.log
+	rm $(NOISE_FAULTS)/coupled/*.spef $(NOISE_FAULTS)/cut/*.spef
 
 clean:
 	rm -rf $(BUILD_DIR)/*

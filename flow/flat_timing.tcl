@@ -6,13 +6,14 @@ set top_spef $::env(FLAT_SPEF)
 set block_spefs $::env(FLAT_BLOCK_SPEFS)
 set modes $::env(FLAT_MODES)
 set out $::env(FLAT_REPORTS)
+set block_libs [expr {[info exists ::env(FLAT_LIBS)] ? $::env(FLAT_LIBS) : {}}]
 if {![llength $netlists] || ![llength $modes]} {
   error "no netlist or no mode given"
 }
 if {[dict size $block_spefs] * 2 != [llength $block_spefs] || [dict size $modes] * 2 != [llength $modes]} {
   error "an instance or a mode is named twice"
 }
-foreach file [concat $netlists $top_spef [dict values $block_spefs] [dict values $modes]] {
+foreach file [concat $netlists $top_spef [dict values $block_spefs] [dict values $modes] $block_libs] {
   if {![file isfile $file]} {
     error "missing file $file"
   }
@@ -31,6 +32,11 @@ foreach flavour {RVT LVT SLVT} {
   read_liberty $nldm/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
   read_liberty $nldm/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
   read_liberty $nldm/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+}
+
+# Blocks that stand in the netlist as timing models.
+foreach file $block_libs {
+  read_liberty $file
 }
 
 # NETLISTS
@@ -93,6 +99,9 @@ note "netlists: [join $netlists {, }]"
 note "parasitics: [expr {$top_spef eq {} ? {none} : $top_spef}] for $top"
 dict for {instance file} $block_spefs {
   note "parasitics: $file for $instance"
+}
+if {[llength $block_libs]} {
+  note "block models: [join $block_libs {, }]"
 }
 
 # A mode links the design anew, which drops the constraints and parasitics
@@ -207,8 +216,18 @@ foreach {mode sdc} $modes {
   set file [open $out/$mode/flat.sdc w]
   puts -nonewline $file $text
   close $file
+
+  # HOOKS
+  # A caller may give a script that replaces at_mean_arrival before the
+  # constraints are read, and one that runs once they stand.
+  if {[info exists ::env(FLAT_SDC_HOOK)]} {
+    source $::env(FLAT_SDC_HOOK)
+  }
   read_sdc $out/$mode/flat.sdc
   set_propagated_clock [all_clocks]
+  if {[info exists ::env(FLAT_TIMING_HOOK)]} {
+    source $::env(FLAT_TIMING_HOOK)
+  }
 
   # SLACK
   foreach side {max min} check {setup hold} {
