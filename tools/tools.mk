@@ -119,25 +119,43 @@ top-global-place: $(duckweed_rs_RESULTS)/3_3_place_gp.odb
 top-place: $(duckweed_rs_RESULTS)/3_6_place_repair_timing.odb
 
 # TILE VIEWS
-# LEF and Liberty of the routed tile with its extracted parasitics, one
-# laypnr session a corner, for the top to place and time its eight instances.
+# The routed tile is extracted in OpenROAD, as sign-off extracts it, and
+# that SPEF is the one handed on (see flow/write_parasitics.tcl). Its LEF
+# and Liberty come from the same SPEF, one laypnr session a corner, for the
+# top to place and time its eight instances. OpenROAD's write_timing_model
+# leaves derates out of every arc. laypnr's keeps them in the setup and hold
+# checks and in the minimum period and pulse width, so that a check holds
+# the tile's derated data and clock paths (LPN-0015), and writes the delay
+# and clock-tree arcs underated, which OpenSTA then derates at the top with
+# the top's own SDC. The same session writes the model again after
+# unset_timing_derate, for the top's own Liberty.
+OPENROAD ?= openroad
 TILE_FINAL := $(rs_tile_RESULTS)/6_final.odb
-$(TILE_VIEWS)/rs_tile_ss.lib: $(BUILD_DIR)/rs_tile/final/rs_tile.gds $(BUILD_DIR)/stamps/tile-views.md5
+TILE_UNDERATED := $(TILE_VIEWS)/underated
+TILE_UNDERATED_FILES := $(TILE_UNDERATED)/rs_tile_ss.lib $(TILE_UNDERATED)/rs_tile_tt.lib $(TILE_UNDERATED)/rs_tile_ff.lib
+$(eval $(call content_stamp,tile-parasitics,flow/write_parasitics.tcl))
+
+$(TILE_VIEWS)/rs_tile.spef: $(BUILD_DIR)/rs_tile/final/rs_tile.gds $(BUILD_DIR)/stamps/tile-parasitics.md5
 	mkdir -p $(@D)
-	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' -e '/^set_clock_uncertainty/d' \
-	  constraints/rs_tile.func.sdc > $(@D)/views.sdc
+	FLOW_HOME=$(FLOW_HOME) LEVEL_DEF=$(BUILD_DIR)/rs_tile/final/rs_tile.def LEVEL_SPEF=$@.part VIEW_BLOCK_LEFS= \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/write_parasitics.tcl > $(@D)/parasitics.log 2>&1 \
+	  || (tail -5 $(@D)/parasitics.log; false)
+	mv $@.part $@
+
+$(TILE_VIEWS)/rs_tile_ss.lib: $(BUILD_DIR)/rs_tile/final/rs_tile.gds $(TILE_VIEWS)/rs_tile.spef $(BUILD_DIR)/stamps/tile-views.md5
+	mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' -e '/^set_clock_uncertainty/d' constraints/rs_tile.func.sdc > $(@D)/views.sdc
 	for corner in SS TT FF; do \
-	  SCAN_ENABLE_FREE=1 VIEW_CORNER=$$corner VIEW_SDC=$(@D)/views.sdc VIEW_DIR=$(@D) \
-	    LEVEL_DB=$(TILE_FINAL) LEVEL_SPEF=$(rs_tile_RESULTS)/6_final.spef \
+	  SCAN_ENABLE_FREE=1 VIEW_CORNER=$$corner VIEW_SDC=$(@D)/views.sdc VIEW_DIR=$(@D) VIEW_UNDERATED_DIR=$(TILE_UNDERATED) \
+	    LEVEL_DB=$(TILE_FINAL) LEVEL_SPEF=$(@D)/rs_tile.spef \
 	    $(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_abstract.tcl > $(@D)/$$corner.log 2>&1 || exit 1; \
 	done
-	grep -h -A3 'Latency' $(@D)/SS.log | head -8
-$(filter-out %_ss.lib,$(TILE_VIEW_FILES)): $(TILE_VIEWS)/rs_tile_ss.lib
+	grep -h 'LPN-0015' $(@D)/SS.log $(@D)/TT.log $(@D)/FF.log
+$(filter-out %_ss.lib,$(TILE_VIEW_FILES)) $(TILE_UNDERATED_FILES): $(TILE_VIEWS)/rs_tile_ss.lib
 
-# The top's layout flow times the tiles with a second pair of views, written
-# with the SDC's derates kept: laypnr then derates the tile's inner data and
-# clock paths inside each setup and hold check, as flat timing does. The
-# views above, without derates, are the ones handed on and signed off.
+# The top's layout flow, its placed reports and its ECO time the tiles with
+# a second pair of views at SS and FF, written the same way from the flow's
+# own SPEF, which the top's layout has been built with.
 $(TILE_OCV_VIEWS)/rs_tile_ss.lib: $(BUILD_DIR)/rs_tile/final/rs_tile.gds $(BUILD_DIR)/stamps/tile-views.md5
 	mkdir -p $(@D)
 	sed -e '/^set_driving_cell/d' -e '/^set_clock_uncertainty/d' constraints/rs_tile.func.sdc > $(@D)/views.sdc
@@ -149,7 +167,7 @@ $(TILE_OCV_VIEWS)/rs_tile_ss.lib: $(BUILD_DIR)/rs_tile/final/rs_tile.gds $(BUILD
 	grep -h 'LPN-0015' $(@D)/SS.log
 $(TILE_OCV_VIEWS)/rs_tile_ff.lib: $(TILE_OCV_VIEWS)/rs_tile_ss.lib
 .PHONY: tile-views
-tile-views: $(TILE_VIEW_FILES) $(TILE_OCV_FILES)
+tile-views: $(TILE_VIEW_FILES) $(TILE_UNDERATED_FILES) $(TILE_OCV_FILES)
 
 # PLACED VIEWS
 # DEF and netlist of the tile after global placement, for the checks and

@@ -38,7 +38,7 @@ $(VIEWS_DIR)/$(1)/$(1).gds $(VIEWS_DIR)/$(1)/$(1).v: $(VIEWS_DIR)/$(1)/%: $(VIEW
 endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call view_copies,$(level))))
 
-$(addprefix $(VIEW_TILE)/rs_tile,.lef _ss.lib _tt.lib _ff.lib): $(VIEW_TILE)/%: $(VIEW_TILE_FROM)/%
+$(addprefix $(VIEW_TILE)/rs_tile,.lef _ss.lib _tt.lib _ff.lib .spef): $(VIEW_TILE)/%: $(VIEW_TILE_FROM)/%
 	mkdir -p $(@D)
 	cp -p $< $@
 $(addprefix $(VIEW_TOP)/duckweed_rs,.lef _ss.lib _tt.lib _ff.lib): $(VIEW_TOP)/%: $(TOP_VIEWS)/%
@@ -47,7 +47,8 @@ $(addprefix $(VIEW_TOP)/duckweed_rs,.lef _ss.lib _tt.lib _ff.lib): $(VIEW_TOP)/%
 
 # PARASITICS
 # OpenROAD's extraction of the routed DEF, which is sign-off's, in place of
-# the flow's SPEF (see flow/write_parasitics.tcl).
+# the flow's SPEF (see flow/write_parasitics.tcl). The tile's comes with its
+# views, which were written from it.
 define view_spef
 $(VIEWS_DIR)/$(1)/$(1).spef: $(call view_final,$(1)).def $(2) flow/write_parasitics.tcl
 	mkdir -p $$(@D) $(VIEWS_WORK)/$(1)
@@ -56,15 +57,15 @@ $(VIEWS_DIR)/$(1)/$(1).spef: $(call view_final,$(1)).def $(2) flow/write_parasit
 	  || (tail -5 $(VIEWS_WORK)/$(1)/parasitics.log; false)
 	mv $$@.part $$@
 endef
-$(eval $(call view_spef,rs_tile,))
 $(eval $(call view_spef,duckweed_rs,$(VIEW_TILE)/rs_tile.lef))
 
 # TOP ABSTRACT AND TIMING VIEWS
 # Written as the tile's are, one laypnr session a corner from the routed
-# database, with the tile's views of the same corner for its eight
-# instances. The Liberty reads the handed SPEF, so that it models the top as
-# sign-off times it. The LEF keeps the bump straps above the signal layers
-# as supply pins (see tools/top_abstract.tcl).
+# database, with the tile's underated model of the same corner for its eight
+# instances, since the top's own Liberty is written without derates. The
+# Liberty reads the handed SPEF, so that it models the top as sign-off times
+# it. The LEF keeps the bump straps above the signal layers as supply pins
+# (see tools/top_abstract.tcl).
 TOP_ROUTED := $(call view_routed,duckweed_rs).odb
 $(TOP_VIEWS)/duckweed_rs.lef: $(TOP_ROUTED) tools/top_abstract.tcl flow/duckweed_rs/config.mk
 	mkdir -p $(@D)
@@ -74,14 +75,15 @@ $(TOP_VIEWS)/duckweed_rs.lef: $(TOP_ROUTED) tools/top_abstract.tcl flow/duckweed
 	mv $@.part $@
 	grep -E '^(supply pin|M[0-9]+ obstruction)' $(@D)/lef.log
 
-$(TOP_VIEWS)/duckweed_rs_ss.lib: $(TOP_ROUTED) $(VIEW_TOP)/duckweed_rs.spef $(addprefix $(VIEW_TILE)/rs_tile,_ss.lib _tt.lib _ff.lib) \
+VIEW_TILE_UNDERATED := $(VIEW_TILE_FROM)/underated
+$(TOP_VIEWS)/duckweed_rs_ss.lib: $(TOP_ROUTED) $(VIEW_TOP)/duckweed_rs.spef $(addprefix $(VIEW_TILE_UNDERATED)/rs_tile,_ss.lib _tt.lib _ff.lib) \
   constraints/duckweed_rs.func.sdc flow/write_timing_model.tcl
 	mkdir -p $(@D)
 	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' -e '/^set_clock_uncertainty/d' \
 	  constraints/duckweed_rs.func.sdc > $(@D)/views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  SCAN_ENABLE_FREE=1 FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/views.sdc VIEW_DIR=$(@D) \
-	    VIEW_BLOCK_LIBS=$(VIEW_TILE)/rs_tile_$$(echo $$corner | tr A-Z a-z).lib \
+	    VIEW_BLOCK_LIBS=$(VIEW_TILE_UNDERATED)/rs_tile_$$(echo $$corner | tr A-Z a-z).lib \
 	    LEVEL_DB=$(TOP_ROUTED) LEVEL_SPEF=$(VIEW_TOP)/duckweed_rs.spef \
 	    $(LAYPNR) -exit -no_init -threads $(VIEW_THREADS) flow/write_timing_model.tcl > $(@D)/$$corner.log 2>&1 \
 	    || { tail -5 $(@D)/$$corner.log; rm -f $@; exit 1; }; \
