@@ -80,7 +80,8 @@ $(TOP_BUMPS): $(BUILD_DIR)/duckweed_rs/eco/final.stamp scripts/bump_sources.py f
 signoff-layout: tile-gds tile-views top-eco $(TOP_BUMPS)
 
 SIGNOFF_STEPS := signoff-tile signoff-top netsim-tile netsim-top netsim-faults-tile netsim-faults-top flat-timing flat-timing-fault \
-  crosstalk-timing crosstalk-timing-fault noise-bound noise-bound-fault power-ratios glitch-power glitch-power-fault power-breakdown slvt-share tile-clock-tree top-clock-tree check-faults
+  crosstalk-timing crosstalk-timing-fault noise-bound noise-bound-fault power-ratios glitch-power glitch-power-fault power-breakdown slvt-share \
+  tile-clock-tree top-clock-tree check-faults views views-check views-check-fault
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a release run.
 SIGNOFF_FLAGS ?=

@@ -2,7 +2,10 @@
 # One corner a session: with several corners loaded, every view would take
 # the slow corner's clock-to-output. The SDC comes without set_driving_cell,
 # which would otherwise count a port driver into every arc of the model, and
-# without derates and uncertainty, which the top applies itself.
+# without uncertainty, which the top applies itself. It keeps the derates,
+# so that each setup and hold check of the model holds the block's own
+# derated data and clock paths, as flat timing sees them. The delay arcs
+# stay underated, since the top derates them again.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEW_CORNER)
 foreach flavour {RVT LVT SLVT} {
@@ -21,9 +24,20 @@ read_spef $::env(LEVEL_SPEF)
 set name [[ord::get_db_block] getName]
 set_clock_latency -source 0 [all_clocks]
 report_clock_latency -include_internal_latency
-write_timing_model -library_name ${name}_[string tolower $corner] $::env(VIEW_DIR)/${name}_[string tolower $corner].lib
-# A second set of timing views, for the top's layout flow alone, keeps the
-# derates and leaves out the LEF.
+set library ${name}_[string tolower $corner]
+write_timing_model -library_name $library $::env(VIEW_DIR)/$library.lib
+
+# UNDERATED VIEW
+# The same model without derates, from which the top writes its own timing
+# view, whose arcs are all underated.
+if {[info exists ::env(VIEW_UNDERATED_DIR)]} {
+  file mkdir $::env(VIEW_UNDERATED_DIR)
+  unset_timing_derate
+  write_timing_model -library_name $library $::env(VIEW_UNDERATED_DIR)/$library.lib
+}
+
+# ABSTRACT
+# The timing views for the top's layout flow alone leave out the LEF.
 if {$corner eq "SS" && ![info exists ::env(VIEW_TIMING_ONLY)]} {
   # The routed tile uses every layer up to M5, so its shapes are grown and
   # merged. Within 1 um of the edge they stay as drawn, so that the top's
