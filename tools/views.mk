@@ -8,6 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= openroad
+STA ?= sta
 VIEWS_FROM ?= $(BUILD_DIR)
 VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEWS_WORK ?= $(BUILD_DIR)/handoff
@@ -132,7 +133,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 # THE SET
 # Anything else in a level's folder, such as a view from an older rule, is
 # removed, so that the folder holds exactly the set.
-.PHONY: view-files views-check views-check-fault
+.PHONY: view-files views-check views-check-fault views-check-pins-fault
 view-files: $(VIEW_FILES)
 	for file in $(foreach level,$(VIEW_LEVELS),$(VIEWS_DIR)/$(level)/*); do \
 	  case " $(VIEW_FILES) " in *" $$file "*) ;; *) rm -v $$file ;; esac; \
@@ -141,12 +142,16 @@ view-files: $(VIEW_FILES)
 
 # AGREEMENT
 # Each level timed from its views folder alone against sign-off's figures,
-# and the top's Liberty against flat timing of both levels. Like the other
-# checks, it takes the views as they stand and fails on a missing one.
-VIEWS_CHECK = FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) LAYPNR=$(LAYPNR) PYTHON=$(PYTHON) VIEW_SEQ_DIR=$(VIEW_SEQ_DIR) \
-  TILE_MODEL_SPEF=$(call view_routed,rs_tile).spef tools/check_views.sh
+# the top's Liberty against flat timing of both levels, and the tile's
+# Liberty inside the top against flat timing at every tile pin. Like the
+# other checks, it takes the views as they stand and fails on a missing one.
+VIEWS_CHECK = FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) LAYPNR=$(LAYPNR) STA=$(STA) PYTHON=$(PYTHON) \
+  VIEW_SEQ_DIR=$(VIEW_SEQ_DIR) tools/check_views.sh
 views-check: $(VIEW_SEQ_LIBS) tools/check_views.sh flow/time_views.tcl scripts/views_agree.py scripts/model_wrapper.py
-	$(VIEWS_CHECK) $(VIEWS_DIR) $(VIEWS_WORK)/check $(VIEWS_SIGNOFF)
+	start=$$(date +%s); status=0; \
+	$(VIEWS_CHECK) $(VIEWS_DIR) $(VIEWS_WORK)/check $(VIEWS_SIGNOFF) || status=1; \
+	echo "views check took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 # The tile's check on a copy of the views without the tile's SPEF must fail
 # for want of that figure.
@@ -158,3 +163,17 @@ views-check-fault: $(VIEW_SEQ_LIBS) tools/check_views.sh tests/cases/views_spef_
 	tests/cases/views_spef_removed.sh $(VIEWS_FAULT)/views
 	! $(VIEWS_CHECK) $(VIEWS_FAULT)/views $(VIEWS_FAULT)/check $(VIEWS_SIGNOFF) rs_tile > $(VIEWS_FAULT)/check.log 2>&1
 	grep '^FAIL rs_tile func setup at SS: no result' $(VIEWS_FAULT)/check.log
+
+# The tile pins' comparison at SS on a copy of the views whose tile Liberty
+# is the underated model must fail on the derates that it lacks: setup read
+# from the view is better than flat timing by more than the bound.
+VIEWS_PINS_FAULT = $(VIEWS_WORK)/pins_fault
+views-check-pins-fault: $(VIEW_SEQ_LIBS) tools/check_views.sh flow/time_views.tcl scripts/views_agree.py \
+  tests/cases/views_tile_underated.sh
+	rm -rf $(VIEWS_PINS_FAULT)
+	mkdir -p $(VIEWS_PINS_FAULT)
+	cp -rl $(VIEWS_DIR) $(VIEWS_PINS_FAULT)/views
+	tests/cases/views_tile_underated.sh $(VIEWS_PINS_FAULT)/views $(VIEW_TILE_UNDERATED)
+	! VIEW_CHECKS=pins VIEW_PIN_CORNERS=SS $(VIEWS_CHECK) $(VIEWS_PINS_FAULT)/views $(VIEWS_PINS_FAULT)/check $(VIEWS_SIGNOFF) \
+	  duckweed_rs > $(VIEWS_PINS_FAULT)/check.log 2>&1
+	grep '^FAIL SS setup: [0-9]* pins read more slack with the view than flat by over 5 ps' $(VIEWS_PINS_FAULT)/check.log
