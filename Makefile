@@ -81,7 +81,7 @@ signoff-layout: tile-gds tile-views top-eco $(TOP_BUMPS)
 
 SIGNOFF_STEPS := signoff-tile signoff-top netsim-tile netsim-top netsim-faults-tile netsim-faults-top flat-timing flat-timing-fault \
   crosstalk-timing crosstalk-timing-fault noise-bound noise-bound-fault power-ratios glitch-power glitch-power-fault power-breakdown slvt-share \
-  tile-clock-tree top-clock-tree check-faults views views-check views-check-fault
+  tile-clock-tree top-clock-tree check-faults views views-check views-check-fault views-check-pins-fault
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a release run.
 SIGNOFF_FLAGS ?=

@@ -17,9 +17,12 @@ foreach file $::env(VIEW_LIBS) {
 
 # NETLIST AND PARASITICS
 # OpenROAD links a netlist only against LEF masters, which also tell it the
-# macros that the SDC's port references leave out.
-foreach file $::env(VIEW_LEFS) {
-  read_lef $file
+# macros that the SDC's port references leave out. sta links against the
+# Liberty cells and reads no LEF.
+if {[info commands read_lef] ne ""} {
+  foreach file $::env(VIEW_LEFS) {
+    read_lef $file
+  }
 }
 foreach file $::env(VIEW_NETLISTS) {
   read_verilog $file
@@ -40,9 +43,60 @@ foreach {block file} $::env(VIEW_BLOCK_SPEFS) {
 }
 
 # CONSTRAINTS
+# With VIEW_OWN_REFERENCES set, the SDC's port references come from the
+# rule of flat timing in place of the sign-off helper: the level's own
+# rising-edge registers, outside every block instance and without clock
+# gates, and among them the one whose arrival midway between early and late
+# lies nearest the mean. The helper would count a block's registers too
+# once the block is linked flat.
+set blocks [expr {[info exists ::env(VIEW_BLOCK_PINS)] ? $::env(VIEW_BLOCK_PINS) : ""}]
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
+set sdc $::env(VIEW_SDC)
+if {[info exists ::env(VIEW_OWN_REFERENCES)] && $::env(VIEW_OWN_REFERENCES)} {
+  proc at_mean_arrival {clock} {
+    if {![get_property [get_clocks $clock] is_propagated]} {
+      set_propagated_clock [get_clocks $clock]
+    }
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set instance [$pin instance]
+      if {[string first / [get_full_name $instance]] >= 0} continue
+      if {[get_property $instance ref_name] in $::blocks} continue
+      if {[llength [get_pins -quiet -of_objects $instance -filter "direction == output && is_clock == 1"]]} continue
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {$early eq "" || $late eq ""} continue
+      dict set arrivals $pin [expr {($early + $late) / 2.0}]
+    }
+    if {![dict size $arrivals]} {
+      error "no register of the level's own logic on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set ranked [lsort -real -index 0 [lmap {pin time} $arrivals { list [expr {abs($time - $mean)}] $pin }]]
+    list -clock $clock -reference_pin [lindex $ranked 0 1]
+  }
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set helper {^\s*source\s+\S*/sdc\.tcl\s*$}
+  if {[regexp -all -line $helper $text] != 1} {
+    error "$sdc does not load the port reference helper exactly once"
+  }
+  regsub -line $helper $text "" text
+  set sdc $::env(VIEW_REPORT).sdc
+  set file [open $sdc w]
+  puts -nonewline $file $text
+  close $file
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# A pin's slack with reconvergence credit takes the credit of its
+# endpoint's worst path, not of the paths through the pin, so a comparison
+# of pin slacks can turn the credit off on both sides.
+if {[info exists ::env(VIEW_NO_CRPR)] && $::env(VIEW_NO_CRPR)} {
+  set ::sta_crpr_enabled 0
+}
 
 # RESULTS
 # Times in ps. A side without any check reads "none".
@@ -123,6 +177,56 @@ if {[info exists ::env(VIEW_PORTS)] && $::env(VIEW_PORTS)} {
     set setup [picoseconds [get_property $port slack_max]]
     set hold [picoseconds [get_property $port slack_min]]
     puts $report "port\t$name\t[get_property $port direction]\t$setup\t$hold\t$kind"
+  }
+}
+
+# BLOCK PINS
+# Slack at every pin of every instance of the blocks named, on the setup
+# and hold paths through it. A block timed flat has hierarchical pins with
+# no timing of their own, so an input takes its worst load inside the
+# instance and an output its worst load outside, top-level ports included.
+foreach block $blocks {
+  set instances [get_cells -quiet -filter "ref_name == $block" *]
+  if {![llength $instances]} {
+    error "no instance of $block"
+  }
+  foreach instance $instances {
+    set prefix [get_full_name $instance]/
+    set hierarchical [get_property $instance is_hierarchical]
+    foreach pin [get_pins -of_objects $instance] {
+      set direction [get_property $pin direction]
+      set loads [list $pin]
+      if {$hierarchical} {
+        set loads {}
+        set inside [expr {$direction eq "input"}]
+        set connected [$pin connected_pin_iterator]
+        while {[$connected has_next]} {
+          set load [$connected next]
+          if {[$load is_load] && ([$load is_leaf] || [$load is_top_level_port])
+              && ([string first $prefix [get_full_name $load]] == 0) == $inside} {
+            lappend loads $load
+          }
+        }
+        $connected finish
+      }
+      set kind data
+      foreach load $loads {
+        if {[sta::is_clock $load]} {
+          set kind clock
+        }
+      }
+      set setup none
+      set hold none
+      foreach end $loads {
+        foreach side {max min} variable {setup hold} {
+          set slack [picoseconds [get_property $end slack_$side]]
+          if {$slack ne "none" && ([set $variable] eq "none" || $slack < [set $variable])} {
+            set $variable $slack
+          }
+        }
+      }
+      puts $report "pin\t[get_full_name $pin]\t$direction\t$setup\t$hold\t$kind\t[llength $loads]"
+    }
   }
 }
 close $report

@@ -15,7 +15,7 @@ def read_session(path):
     path = Path(path)
     if not path.is_file():
         raise Missing(f"no result {path}")
-    found = {"worst": {}, "ports": {}}
+    found = {"worst": {}, "ports": {}, "pins": {}, "references": {}}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
         try:
@@ -24,6 +24,11 @@ def read_session(path):
             elif fields[0] == "port":
                 slacks = tuple(None if value == "none" else float(value) for value in fields[3:5])
                 found["ports"][fields[1]] = (fields[2],) + slacks + (fields[5],)
+            elif fields[0] == "pin":
+                slacks = tuple(None if value == "none" else float(value) for value in fields[3:5])
+                found["pins"][fields[1]] = (fields[2],) + slacks + (fields[5], int(fields[6]))
+            elif fields[0] == "reference":
+                found["references"][fields[1]] = fields[2]
             elif fields[0] == "unannotated":
                 found["unannotated"] = int(fields[1])
         except (IndexError, ValueError):
@@ -124,6 +129,74 @@ def arcs(args):
     return finish(failures[:40], f"timing view against flat timing, within {args.bound:g} ps")
 
 
+def pins(args):
+    failures = []
+    for corner, flat_path, model_path in args.corner:
+        try:
+            flat = read_session(flat_path)
+            model = read_session(model_path)
+        except Missing as error:
+            failures.append(f"{corner}: {error}")
+            continue
+        for side, session in (("flat", flat), ("view", model)):
+            loose = session.get("unannotated")
+            if loose is None:
+                failures.append(f"{corner} {side}: no count of drivers without parasitics")
+            elif loose:
+                failures.append(f"{corner} {side}: {loose} drivers without full parasitics")
+        references = sorted(set(flat["references"]) | set(model["references"]))
+        if not references:
+            failures.append(f"{corner}: no port reference on either side")
+        for clock in references:
+            theirs, ours = flat["references"].get(clock), model["references"].get(clock)
+            if theirs != ours:
+                failures.append(f"{corner} {clock}: port budgets count from {theirs} flat and from {ours} with the view")
+        flat_pins, model_pins = flat["pins"], model["pins"]
+        if not flat_pins or set(flat_pins) != set(model_pins):
+            failures.append(f"{corner}: the flat netlist and the timing view have different block pins")
+            continue
+        groups = {}
+        beyond = {}
+        clocks = set()
+        for pin in sorted(flat_pins):
+            direction, _, _, kind, _ = flat_pins[pin]
+            if kind == "clock" or model_pins[pin][3] == "clock":
+                clocks.add(pin.split("/", 1)[1])
+                continue
+            port = pin.split("/", 1)[1]
+            for index, check in enumerate(("setup", "hold"), 1):
+                ours, theirs = model_pins[pin][index], flat_pins[pin][index]
+                if ours is None and theirs is None:
+                    continue
+                group = groups.setdefault((family(port, direction), check), [0, 0.0, 0])
+                if ours is None or theirs is None:
+                    group[2] += 1
+                    failures.append(f"{corner} {pin} {check}: timed {'flat only' if ours is None else 'in the view only'}")
+                    continue
+                difference = ours - theirs
+                group[0] += 1
+                if abs(difference) >= abs(group[1]):
+                    group[1] = difference
+                if abs(difference) > args.bound:
+                    side = "more" if difference > 0 else "less"
+                    found = beyond.setdefault((check, side), [0, 0.0, ""])
+                    found[0] += 1
+                    if abs(difference) > abs(found[1]):
+                        found[1:] = [difference, f"{pin} ({ours:.1f} ps with the view, {theirs:.1f} ps flat)"]
+        print(f"\nblock pins at {corner}, slack with the block's view less flat slack")
+        for clock in references:
+            print(f"port budgets of {clock} count from {flat['references'].get(clock)}")
+        print(f"{'pins':<16} {'check':<6} {'compared':>9} {'largest (ps)':>13} {'one side only':>14}")
+        for (name, check), (count, largest, single) in sorted(groups.items()):
+            print(f"{name:<16} {check:<6} {count:>9} {largest:>+13.1f} {single:>14}")
+        print(f"clock pins, not compared: {', '.join(sorted(clocks)) or 'none'}")
+        for (check, side), (count, largest, where) in sorted(beyond.items()):
+            failures.append(f"{corner} {check}: {count} pins read {side} slack with the view than flat by over "
+                            f"{args.bound:g} ps, {largest:+.1f} ps at {where}")
+    shown = failures[:40] + ([f"and {len(failures) - 40} more"] if len(failures) > 40 else [])
+    return finish(shown, f"block view inside the top against flat timing, within {args.bound:g} ps")
+
+
 def finish(failures, what):
     for failure in failures:
         print(f"FAIL {failure}")
@@ -141,8 +214,11 @@ def main():
     against_flat = commands.add_parser("arcs")
     against_flat.add_argument("--bound", type=float, default=5.0, help="ps")
     against_flat.add_argument("--corner", nargs=3, action="append", required=True, metavar=("CORNER", "FLAT", "MODEL"))
+    inside = commands.add_parser("pins")
+    inside.add_argument("--bound", type=float, default=5.0, help="ps")
+    inside.add_argument("--corner", nargs=3, action="append", required=True, metavar=("CORNER", "FLAT", "MODEL"))
     args = parser.parse_args()
-    return signoff(args) if args.command == "signoff" else arcs(args)
+    return {"signoff": signoff, "arcs": arcs, "pins": pins}[args.command](args)
 
 
 if __name__ == "__main__":
