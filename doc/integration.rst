@@ -248,6 +248,30 @@ from a register.
      - 3.0
      - 3.0
 
+Crosstalk
+~~~~~~~~~
+
+Sign-off and the budgets above time every path without coupling between
+neighbouring wires, and the top's repair runs without the layout tool's
+crosstalk cures since layout K. ``make crosstalk-timing`` times both
+levels and the flat top with switching neighbours counted (the layout
+tool's coupling term at factor 2, on sign-off's own parasitics, with
+sign-off's derates, uncertainty and port references), and fails on any
+negative slack. The term follows each net's wire load, so its figures are
+a bound rather than a prediction. They are far from met: on the release
+layout every group of the top's paths and the tile's select and tag match
+lose 100 to 420 ps of setup at SS, and hold at the ``disp_`` inputs misses
+by about 12 ps at FF (Run 12, which gives the table by group). An
+integrator who times the block with coupling should expect the same, and
+the port budgets above hold only without it.
+
+The cures that the layout tool offers do not close it within the block's
+area and power: repaired under the coupling term, the top halves its miss
+for 25,000 more cells and 9 mW, and the tile closes its inner paths but
+fails sign-off at its ports. A free track beside each bus wire does not fit
+the spine. Closing it would take a longer cycle for the broadcast and
+allocation paths or stronger, shorter wires than the outline allows.
+
 Rename
 ------
 
@@ -410,13 +434,15 @@ Every file is named after its level.
        continue the straps there.
    * - Liberty
      - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - timing model of the routed level, one corner a session, with
-       extracted parasitics and propagated clocks, from the functional SDC
-       without drivers, derates and uncertainty. The arcs hold the level's
-       clock tree, 221 to 235 ps in the tile and 404 to 439 ps at the top's
-       registers at SS (Run 11, layout K). The top's model reads the handed SPEF and
-       holds its tiles through the tile's model of the same corner, as
-       sign-off times the top.
+     - timing model of the routed level, one corner a session, with the
+       handed SPEF and propagated clocks, from the functional SDC without
+       drivers and uncertainty. The tile's model holds the SDC's derates in
+       its setup and hold checks, minimum period and pulse width, and
+       leaves its delay and clock-tree arcs underated for the top's own
+       derates, as flat timing has them. The top's model is written without
+       derates, from an underated copy of the tile's. The arcs hold the
+       level's clock tree, 221 to 235 ps in the tile and 408 to 442 ps at
+       the top's registers at SS (Run 12).
    * - netlist
      - ``LEVEL.v``
      - routed gate-level Verilog with scan
@@ -429,14 +455,10 @@ Every file is named after its level.
      - constraints of the functional and shift modes at SS, TT and FF,
        which read without the sign-off tool
 
-The tile's Liberty was written from the layout flow's own extraction,
-which reads about 9% more wire capacitance than the handed SPEF, and the
-top was laid out and signed off against it. Timed flat from both levels'
-netlists and handed SPEFs, the ``issue_`` outputs, which come from tile
-registers, therefore differ from the top's Liberty by up to 12 ps at SS
-and 6 ps at FF, the scan ports of the tile chains by up to 9 ps at SS, and
-every other port by less than 1 ps (Run 07, layout F; for the top's
-Liberty on layout K against flat timing, see Agreement).
+The tile's Liberty and the handed SPEF of both levels come from one
+extraction, OpenROAD's, as sign-off's does. OpenROAD's own
+``write_timing_model`` leaves derates out of every arc, so the tile's model
+is written by the layout tool, which keeps them in the checks (Run 12).
 
 Port references
 ~~~~~~~~~~~~~~~
@@ -460,14 +482,15 @@ At SS the top's ``core_clk`` budgets count from
 Agreement
 ~~~~~~~~~
 
-``make views-check`` times each level in OpenROAD from its own folder
-alone, the top with the tile's Liberty, and holds the worst setup at SS
-and hold at FF of each mode to sign-off's within 2 ps. It also times the
-top's Liberty in place of its netlist against flat timing of both levels'
-netlists, with the parasitics that the Liberty views were written from,
-and holds the setup and hold slack of every port to within 5 ps. Both
-modes agree exactly with sign-off on Run 11, layout K, from the
-clean-checkout build.
+``make views-check`` makes three comparisons. It times each level in
+OpenROAD from its own folder alone, the top with the tile's Liberty, and
+holds the worst setup at SS and hold at FF of each mode to sign-off's
+within 2 ps. It times the top's Liberty in place of its netlist against
+flat timing of both levels' netlists with their handed SPEFs, and holds
+the setup and hold slack of every port within 5 ps. And it times the top
+with the tile's Liberty against flat timing at every pin of the eight
+tiles, both sides with one port reference rule and without reconvergence
+credit, within 5 ps. On Run 12's build:
 
 .. list-table::
    :header-rows: 1
@@ -484,25 +507,33 @@ clean-checkout build.
      - 6.7
      - 6.7
    * - ``duckweed_rs``
-     - 19.1
-     - 19.1
-     - 7.5
-     - 7.5
+     - 35.7
+     - 35.7
+     - 6.1
+     - 6.1
 
-The second part of the check fails on layout K (Run 11). The top's
-Liberty differs from flat timing on the ``issue_`` outputs by up to
-5.6 ps of setup slack at SS (the Liberty reads less slack, on
-``issue_age[56]``) and 6.3 ps at FF (the Liberty reads more, on
-``issue_src1_tag[41]``, which has 407 ps of setup slack), against the
-check's 5 ps; hold differs by up to 4.9 ps (TT), and every other port by
-at most 2.9 ps. On layout J the largest difference was 3.7 ps. The two worst ports were traced in both timers: on each, the tile's
-output buffer (a BUFx2 inside ``u_tile5``) drives about 25 fF of the top's
-wire to a small repeater, 44 to 46 ps of wire delay away, and the slew at
-the far end is 150 ps at FF and 210 ps at SS. Flat timing computes that
-wire with the tile's driver on one RC tree; the top's Liberty joins the
-tile's Liberty, which gives delay and slew at the tile's pin for a lumped
-load, to the top's wire, and the two differ there by 5 to 6 ps. The miss stays listed; the ports with the largest differences have 318 to
-458 ps of setup slack and, for hold, 194 ps.
+The top's Liberty now lies within 3.5 ps of flat timing at every port (the
+``issue_`` outputs at SS, 3.2 ps at TT, 2.4 ps at FF; the scan ports within
+2.8 ps). On layout K it missed by 6.3 ps at the ``issue_`` outputs, where
+the tile's BUFx2 drove about 25 fF of the top's M7 wire, which the tile's
+view can only take as a lumped load; a BUFx4 now sits beside each tile
+``issue_`` pin and takes the wire.
+
+At the tile pins the tile's view still differs from flat timing by more
+than 5 ps (Run 12): hold reads up to 25.9 ps less slack with the view at
+SS on 1,901 pins (``u_tile6/bcast_mask[207]``) and 13.9 ps at FF on 488,
+and up to 10.1 ps more at SS on 72 pins (``u_tile7/issue_valid``); setup
+reads 77.9 ps less at SS on 703 pins (``u_tile7/free_count[4]``). The
+derates are now right (the same differences stand with both sides
+underated). The layout tool that writes the view times some of the tile's
+cells differently from OpenSTA (an AO32x1 of 45 ps in one and 67 ps in the
+other on the worst hold pin), and ``free_count[5]`` is tied low in the
+tile, which a view cannot say, so a path through the top's credit adder
+reads as live. A case analysis of 0 on ``u_tile*/free_count[5]`` in the
+top's SDC would cure the second; it changes the top's constraints and so
+its layout. Where the view reads less slack it is safe for an integrator;
+the 72 pins where it reads more are ``issue_valid`` and a few ``issue_``
+bits, with over 200 ps of hold slack at SS and 90 ps at FF.
 
 Two cases need care when the block is timed from its views:
 
@@ -941,18 +972,16 @@ inside the block as well.
 Status
 ------
 
-Both levels pass their whole sign-off (``SIGNOFF PASS rs_tile`` with 27
-passed and ``SIGNOFF PASS duckweed_rs`` with 29, Run 11, one ``make
-signoff`` of a clean checkout at commit 91b3342 with ``--record``, which
-ended with no failed step), and ``signoff run --release`` passes at both
-levels on a clean checkout with that run's record (the tile at 124ddac and the top at 8c59a53; the commits after 8c59a53 change only documents, run records and a log excerpt). The
-project's own checks in ``make signoff`` pass, flat timing across the
-hierarchy included (SS setup +17.3 ps, SS hold +18.8 ps, FF hold
-+7.6 ps). ``make views-check``, which ``make signoff`` does not run, fails
-on layout K: the top's Liberty differs from flat timing by up to 6.3 ps at
-the ``issue_`` outputs, against its 5 ps (see Agreement). The top
-was laid out against tile views that hold the tile's inner OCV in their
-checks (see the specification, Libraries and corners); the tile views that
-are handed on have no derates, as every view here, so an integrator who
-times paths into a tile from its view alone sees up to 42 ps more setup
-slack than flat timing gives. Release 1.1 is this state.
+Both levels pass their whole sign-off (``SIGNOFF PASS rs_tile`` and
+``SIGNOFF PASS duckweed_rs``, Run 12, one ``make signoff`` of a clean
+checkout at commit b693ef5 with ``--record``), and ``signoff run
+--release`` passes at both levels on clean checkouts with that run's
+record and layouts (the tile at b693ef5 and the top at 6f253d3). Flat
+timing across the hierarchy passes (SS setup +26.5 ps, SS hold +20.8 ps,
+FF hold +6.2 ps). Three of the project's own checks fail and stand in
+``signoff/pending``: the views check at the tile pins (below), crosstalk timing, which finds every group of the
+top's paths and the tile's select and tag match short by 100 to 420 ps of
+setup with switching neighbours counted (see Crosstalk), and the bound on
+glitches that neighbours throw onto quiet nets (1,055 top and 76 tile
+nets over the margin). The views agree with sign-off and the top's Liberty with flat timing at every port, but the tile's view misses flat timing at the tile pins by up to 25.9 ps of hold and 77.9 ps of setup (see Agreement), so ``make views-check`` fails. Glitch power holds every power target.
+Release 1.2 is this state.

@@ -31,6 +31,11 @@ the commit alone.
      - run 11
      - SIGNOFF PASS, 27 passed (release run 28 passed)
      - SIGNOFF PASS, 29 passed (release run 30 passed)
+   * - 1.2
+     - the commit that adds this entry (layouts b693ef5, sign-off record 6f253d3)
+     - run 12
+     - SIGNOFF PASS, 26 passed (release run 28 passed)
+     - SIGNOFF PASS, 28 passed (release run 30 passed)
 
 Release 1.0
 -----------
@@ -122,3 +127,34 @@ derates and the tile Liberty from the layout flow's extraction; and the
 checks that sign-off leaves out or does not judge, as listed in the README
 under Open items. The flat setup margin of 1.0 (+3.5 ps) is no longer
 open.
+
+Release 1.2
+-----------
+
+Release 1.1 with crosstalk, glitch power and hand-off views measured
+(run 12). The top's layout is layout K with a BUFx4 beside each of the
+936 tile ``issue_`` pins, so that the tile's port buffer no longer drives
+the M7 wire to the south edge; the tile's views are written from the
+handed SPEF's extraction with the derates in their checks; and
+``make signoff`` now also runs the crosstalk timing, the quiet-net noise
+bound, glitch power and the views check, each with its fault. The RTL, the
+testbench, the tile's layout, the die, the tile positions, the pins and
+the layers are those of 1.1. One ``make signoff`` of a clean checkout at
+b693ef5 into an empty build folder, with ``--record``, built both layouts;
+both levels passed sign-off, and its failed steps were the crosstalk
+timing and the noise bound, and the views check of that revision, whose flat side still read the layout flow's tile SPEF. Its record is 6f253d3, which changes
+only the top's rows. ``signoff run --release`` passed at both levels on
+clean checkouts of b693ef5 (the tile) and 6f253d3 (the top), with that
+build's layouts, before ``signoff/pending`` took the two own rows.
+
+Figures of the release, against 1.1: top setup +35.7 ps (+19.1) and hold
++6.1 ps (+7.5); flat timing +26.5 ps setup at SS (+17.3) and +6.2 ps
+hold at FF (+7.6); the top's placed cells 40,642 (40,596); the top's own cells 18.799 mW at full load (18.444) and 4.511 mW at idle (4.492); block power 71.168 mW (70.813); the top's cell area 5,214 um2 (5,228); idle 7.8% and partial load 28.6% of full load (7.9% and 28.8%), with glitches 7.5% and 28.2%, and the block's full load with glitches 72.993 mW, 1.026 times sign-off's; static drop 1.39% and 1.26% at the top, 1.96% and 1.83% for the block at 1.25 times (2.29% and 1.95%); SLVT 24.1% of cells, 11,300 at the top (12,525).
+
+Left open in 1.2: crosstalk timing (flat SS setup -371.0 ps, FF hold
+-12.3 ps with neighbours counted), the quiet-net noise bound (1,055 top
+and 76 tile nets over the margin at SS), the tile's view against flat
+timing at the tile pins (hold up to 25.9 ps less slack with the view at SS, setup 77.9 ps on ``free_count[4]``), survivors 91, 94 and 101, no
+detection of a breach of the rename rules, and the checks that sign-off
+leaves out or does not judge, as listed in the README under Open items.
+

@@ -43,3 +43,17 @@ run,commit,level,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,re
 11,8c59a53,duckweed_rs,signoff run --release (clean checkout; layout K of the release build),+19.1,0,+7.5 (FF),896,0 (deck; 217859 in stock rules not judged),5228.2 cells 83512 die,40596 placed,11-repair-cost.rst
 11,8c59a53,duckweed_rs,signoff run --only drc --seed 2 (layout K of the release build),not run,not run,not run,896,0 (deck; 227981 in 15 stock rules not judged),5228.2 cells 83512 die,40596 placed,11-repair-cost.rst
 11,8c59a53,duckweed_rs,signoff run --only drc --seed 3 (layout K of the release build),not run,not run,not run,896,0 (deck; 218464 in 16 stock rules not judged),5228.2 cells 83512 die,40596 placed,11-repair-cost.rst
+12,b88d4c7,duckweed_rs,"route and ECO (J rebuilt from its commit with release 1.1's tile, for crosstalk timing; flat SS setup -426.6 with neighbours, +14.0 without)",not read,not read,not read,not read,not run,not read,not read,12-crosstalk-glitch-views.rst
+12,a0f48d3,duckweed_rs,"global route (K with issue drivers; -498.5 with neighbours; estimate 15.61 mW)",-6.1,-0.012,+24.1,1064,not run,not read,40605 placed,12-crosstalk-glitch-views.rst
+12,a0f48d3,duckweed_rs,"route and ECO (K with issue drivers; signoff --only slack electrical passed)",+35.7,0,+6.1 (FF),1064,0 (router),not read,not read,12-crosstalk-glitch-views.rst
+12,a0f48d3 and patch,duckweed_rs,"global route (attempt 1: repair and cures under the coupling term; -240.5 with neighbours; estimate 24.89 mW; dropped)",-92.3,-0.447,+24.8,263,not run,not read,65710 placed,12-crosstalk-glitch-views.rst
+12,a0f48d3 and patch,duckweed_rs,"global route (attempt 2: a free track beside 3,946 bus nets; dropped)",not read,not read,not read,847783,not run,not read,not read,12-crosstalk-glitch-views.rst
+12,a0f48d3 and patch,duckweed_rs,"global route (attempt 3: as 1 with area priced at 1.2; -350.5 with neighbours; estimate 21.85 mW; dropped)",-110.4,-1.330,+24.2,336,not run,not read,62877 placed,12-crosstalk-glitch-views.rst
+12,81f3a96 and patch,rs_tile,"route and ECO (attempt 1: coupling term from placement; -40.7 with neighbours; signoff --only slack electrical failed)",-20.7,not read,+1.1 (FF),96,not run,not read,not read,12-crosstalk-glitch-views.rst
+12,81f3a96 and patch,rs_tile,"route and ECO (attempt 2: coupling term from the tree; -56.8 with neighbours; signoff --only slack electrical failed)",-26.7,not read,+1.8 (FF),not read,not run,not read,not read,12-crosstalk-glitch-views.rst
+12,81f3a96 and patch,rs_tile,"route and ECO (attempt 3: as 2 with port buffers kept and the ECO without the term; -91.9 with neighbours; signoff --only slack electrical: slack failed)",-5.0,not read,+6.7 (FF),not read,not run,not read,not read,12-crosstalk-glitch-views.rst
+12,b693ef5,both,"make signoff (clean checkout; empty build folder; --record; failed steps: crosstalk-timing noise-bound views-check)",+35.7,0,+6.1 (FF),1064,0 (deck; 219690 in stock rules not judged),5214.3 cells 83512 die,40642 placed,12-crosstalk-glitch-views.rst
+12,b693ef5,rs_tile,signoff run --release (clean checkout; layout of the release build),+4.9,0,+6.7 (FF),0,0 (deck; stock rules not judged),3713.7,27415 placed,12-crosstalk-glitch-views.rst
+12,6f253d3,duckweed_rs,"signoff run --release (clean checkout; the build held no report of the tile's sign-off; failed levels and record)",+35.7,0,+6.1 (FF),1064,0 (deck; 219690 in stock rules not judged),5214.3 cells 83512 die,40642 placed,12-crosstalk-glitch-views.rst
+12,6f253d3,duckweed_rs,signoff run --release (clean checkout; layout of the release build with the tile's sign-off report beside it),+35.7,0,+6.1 (FF),1064,0 (deck; 219690 in stock rules not judged),5214.3 cells 83512 die,40642 placed,12-crosstalk-glitch-views.rst
+12,a3c8d39,both,"make views-check on the release build of b693ef5 (views against sign-off pass, the top's Liberty within 3.5 ps of flat timing; the tile pins fail: hold -25.9 ps at SS, setup -77.9 ps on free_count[4])",not run,not run,not run,not run,not run,not read,not read,12-crosstalk-glitch-views.rst
