@@ -32,7 +32,7 @@ the commit alone.
      - SIGNOFF PASS, 27 passed (release run 28 passed)
      - SIGNOFF PASS, 29 passed (release run 30 passed)
    * - 1.2
-     - the commit that adds this entry (layouts b693ef5, sign-off record 6f253d3)
+     - 6843227 (layouts b693ef5, sign-off record 6f253d3)
      - run 12
      - SIGNOFF PASS, 26 passed (release run 28 passed)
      - SIGNOFF PASS, 28 passed (release run 30 passed)

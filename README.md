@@ -17,7 +17,7 @@ The floorplan of the routed top of release 1.2 after its ECO (run 12) is
 drawn to scale from its DEF by `make picture`. The grey areas are the top's own
 cells.
 
-**Status: release 1.2. Both levels pass sign-off;
+**Status: release 1.2 (commit 6843227). Both levels pass sign-off;
 three own checks fail, so the block is not signed off by the project's
 rule.** One `make signoff` of a clean checkout at b693ef5 with `--record`
 gives `SIGNOFF PASS rs_tile` and `SIGNOFF PASS duckweed_rs` (run 12), and
