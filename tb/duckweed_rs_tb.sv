@@ -1732,6 +1732,35 @@ module duckweed_rs_tb;
     read_all_counters();
   endtask
 
+  // A write whose address phase is sampled on the first fabric edge after core_rst_n falls for one cycle. The slave
+  // takes it before it sees the reset and still holds it when it does, so it ends with ERROR, and a transfer answered
+  // with ERROR has no effect: COUNT_EN reads its reset value once the fabric side serves again. The falling edge of
+  // the reset is stepped across a whole fabric period, 0.1 ns at a time.
+  task automatic write_as_core_reset_falls();
+    int  release_cycle;
+    real phase;
+    for (int step = 0; step < 25; step++) begin
+      // phase: where the next falling core edge, which drives core_rst_n low, lies after a rising fabric edge
+      do begin
+        tick();
+        phase = $realtime + 2.0 * core_half_ns - FABRIC_START_NS;
+        phase = phase - 2.0 * FABRIC_HALF_NS * $floor(phase / (2.0 * FABRIC_HALF_NS));
+      end while (phase < 0.1 * step || phase >= 0.1 * (step + 1));
+      ahb_post(1'b1, ADDRESS_COUNT_EN, 32'h0000_A5A5);
+      env.core_reset_hold = 1'b1;
+      tick();
+      env.core_reset_hold = 1'b0;
+      release_cycle = env.core_cycle + 1;
+      ahb_wait();
+      if (result_abandoned) env.fail("AHB: write abandoned by a core reset");
+      if (!result_error) begin
+        env.fail($sformatf("AHB: write on the first fabric edge after a core reset fell (phase %0.2f ns) answered OKAY", phase));
+      end
+      read_after_core_reset(ADDRESS_COUNT_EN, release_cycle);
+      ticks(20);
+    end
+  endtask
+
   task automatic run_reset_core();
     int release_cycle;
     env.quiet_profile();
@@ -1784,6 +1813,11 @@ module duckweed_rs_tb;
     ahb_wait();
     if (result_abandoned) env.fail("AHB: write abandoned by a core reset");
     read_after_core_reset(ADDRESS_COUNT_EN, release_cycle);
+    read_all_counters();
+    count_in_traffic();
+
+    // one-cycle resets, each with a write taken on the first fabric edge after the reset fell
+    write_as_core_reset_falls();
     read_all_counters();
     count_in_traffic();
 
