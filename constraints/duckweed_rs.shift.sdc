@@ -9,8 +9,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # TEST CONTROLS
-# Both are held high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is held high for the whole test. scan_en is an input like the
+# others, so its paths to every scan enable and clock-gate test enable are
+# timed, as it falls for capture and rises for the next shift.
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
@@ -42,6 +43,17 @@ set_input_delay {*}$fabric -min 0 [get_ports [concat $ahb_inputs fabric_rst_n {s
 set_input_delay {*}$fabric -max 3000 [get_ports [concat $ahb_inputs fabric_rst_n {scan_in[19]}]]
 set_output_delay {*}$fabric -min 0 [get_ports [concat $ahb_outputs {scan_out[19]}]]
 set_output_delay {*}$fabric -max 3000 [get_ports [concat $ahb_outputs {scan_out[19]}]]
+
+# SCAN ENABLE
+# scan_en reaches the flops and clock gates of both clocks. Each clock times
+# it from its own reference, and not from the other's, since the bound on
+# the crossings below is for the synchronizers.
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # CLOCK CROSSINGS
 # As in functional mode: the handshake and reset synchronizers are the only

@@ -8,8 +8,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # TEST CONTROLS
-# Both are held high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is held high for the whole test. scan_en is an input like the
+# others, so its paths to every scan enable and clock-gate test enable are
+# timed, as it falls for capture and rises for the next shift.
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
@@ -20,7 +21,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # PORTS
-set inputs [get_ports {core_rst_n alloc* flush_* bcast_* ext_* cancel_pipe* stq_* scan_in*}]
+set inputs [get_ports {core_rst_n alloc* flush_* bcast_* ext_* cancel_pipe* stq_* scan_in* scan_en}]
 set_input_delay {*}$core -min 0 $inputs
 set_input_delay {*}$core -max 3200 $inputs
 set_output_delay {*}$core -min 0 [all_outputs]
