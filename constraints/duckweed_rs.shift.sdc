@@ -45,15 +45,16 @@ set_output_delay {*}$fabric -min 0 [get_ports [concat $ahb_outputs {scan_out[19]
 set_output_delay {*}$fabric -max 3000 [get_ports [concat $ahb_outputs {scan_out[19]}]]
 
 # SCAN ENABLE
-# scan_en reaches the flops and clock gates of both clocks. Each clock times
-# it from its own reference, and not from the other's, since the bound on
-# the crossings below is for the synchronizers.
+# scan_en reaches the flops and clock gates of both clocks, so each clock
+# times it from its own reference. From the other clock's reference it
+# must settle within one shift period, rather than the 1 ns that the
+# synchronizers below are held to.
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max 3000 [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
-set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # CLOCK CROSSINGS
 # As in functional mode: the handshake and reset synchronizers are the only
