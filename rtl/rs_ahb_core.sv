@@ -70,9 +70,9 @@ module rs_ahb_core
 
   // The fabric side sees a core reset up to three of its cycles late, and
   // until then it can raise the request of a transfer that it will end with
-  // an error. That request falls within 7 ns of the reset edge. The core side
-  // waits seven cycles after its own reset, by which time the fall has passed
-  // the synchronizer, and then acts only on a request that it has seen low.
+  // an error. That request rises within 6.5 ns of the reset edge. The core
+  // side waits seven cycles after its own reset, 11.7 ns after the edge of a
+  // one-cycle reset, and then acts only on a request that it has seen low.
   // The fabric side raises no new request within 17 ns of the release.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
