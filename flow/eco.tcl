@@ -20,8 +20,9 @@ read_db $::env(LEVEL_DB)
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-# Shift paths are repaired for hold with scan_en free. Their setup is timed
-# in shift mode, at its own period.
+# Shift paths are repaired for hold with scan_en free. The setup of scan_en
+# is timed in shift mode, at its own period, except at the AHB slave's scan
+# enables, which that mode holds at 1.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 source $platform/setRC.tcl
 read_spef -corner slow $::env(ECO_SPEF_SS)
