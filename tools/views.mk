@@ -94,10 +94,10 @@ $(TOP_VIEWS)/duckweed_rs_tt.lib $(TOP_VIEWS)/duckweed_rs_ff.lib: $(TOP_VIEWS)/du
 
 # CLOCK-GATE ARCS
 # The kit's clock gates pass no rising edge in OpenSTA while their test
-# enable is held at 1, which would leave every gated register untimed in a
-# mode that holds scan_en high. The timing sessions below read a run-time
-# copy of the sequential libraries without that arc condition, so that they
-# time those registers as sign-off does whatever a mode holds.
+# enable is held at 1, as the top's shift mode holds the AHB slave's, which
+# leaves the registers behind them untimed. The timing sessions below read
+# a run-time copy of the sequential libraries without that arc condition,
+# so that they time those registers as sign-off does.
 VIEW_SEQ_DIR := $(VIEWS_WORK)/liberty
 VIEW_SEQ_LIBS := $(foreach corner,$(VIEW_CORNERS),$(foreach flavour,RVT LVT SLVT,$(VIEW_SEQ_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
 $(VIEW_SEQ_LIBS): $(VIEW_SEQ_DIR)/%: $(VIEW_KIT)/lib/NLDM/%
