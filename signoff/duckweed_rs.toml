@@ -47,6 +47,14 @@ scheme = "qualified"
 from = ["u_ahb_slave.req_addr", "u_ahb_slave.req_write", "u_ahb_slave.req_wdata", "u_ahb_core.read_data"]
 reason = "held by the sending side from before its request or acknowledge rises until the handshake ends, and taken by the other side only after the synchronized edge"
 
+# In shift mode scan_en is free, and it also opens the core side's capture
+# gate, so the payload's qualifier is not the synchronized request alone.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["u_ahb_slave.req_addr", "u_ahb_slave.req_write", "u_ahb_slave.req_wdata"]
+reason = "in shift mode the capture registers' gate is also opened by scan_en; with scan_en high they shift their chain and take no payload, and with it low they take it only after the synchronized request, as in functional mode"
+
 [[crossing]]
 scheme = "static"
 from = ["u_tile*.free_count"]
