@@ -52,7 +52,7 @@ reason = "held by the sending side from before its request or acknowledge rises 
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["u_ahb_slave.req_addr", "u_ahb_slave.req_write", "u_ahb_slave.req_wdata"]
+from = ["u_ahb_slave.req_addr", "u_ahb_slave.req_wdata"]
 reason = "in shift mode the capture registers' gate is also opened by scan_en; with scan_en high they shift their chain and take no payload, and with it low they take it only after the synchronized request, as in functional mode"
 
 [[crossing]]
