@@ -82,7 +82,12 @@ Clocks
        end.
 
 Both clocks run in functional mode, and both shift at 100 MHz in scan
-mode. The top's tree is balanced against the clock latency in the tile's
+mode. ``fabric_clk`` may stop between transfers, from power-up too, while
+the core domain runs, and register transfers wait for it. It must not stop
+while a transfer is under way, as the Duckweed-RS specification explains
+under Core reset.
+
+The top's tree is balanced against the clock latency in the tile's
 timing view, so the tile registers and the top's own registers see about
 the same arrival.
 
@@ -171,7 +176,10 @@ after a core reset (see Rename).
 
 * While the fabric side sees the core domain in reset, every AHB transfer,
   including one in progress, ends with a two-cycle ERROR response. A
-  transfer answered with ERROR has no effect.
+  transfer answered with ERROR has no effect. The first transfer served
+  after a core reset gets wait states, because the slave raises no request
+  in the first three ``fabric_clk`` cycles after it sees the core domain
+  leave reset.
 * A fabric reset alone does not touch the core domain. The slave takes a
   transfer in the first cycle after it, but raises no request to the core
   side in the first three ``fabric_clk`` cycles, so that transfer gets wait
@@ -288,16 +296,20 @@ Rename owns the credits of the eight queues.
   A source that names no register is sent ready, with a tag field that
   names no load that may still be granted.
 * A tag is given to a new destination only after every micro-op that read
-  its old value has left the block or was removed by a flush. Freeing a
-  tag when the next writer of its register retires meets this.
-* A flush carries the age of the oldest micro-op to remove. Slots sent with
-  the flush are the first of the correct path.
+  its old value has left the block or was removed by a flush, and after
+  the old value's ``wake_``, or its producer's removal by a flush. Freeing
+  a tag when the next writer of its register retires meets this.
+* A flush carries the age of the oldest micro-op to remove, or the next age
+  the block would give, when it removes none. Slots sent with the flush
+  are the first of the correct path.
 * Fewer than 512 memory micro-ops are live between dispatch and retire.
 
 A breach of these rules is contained. A third or later slot to one queue in
 a cycle, or a slot that finds no free entry, is dropped without touching a
-valid entry, its credit is returned, the queue's sticky bit in ``STATUS`` is
-set, and counter 14 counts it. The dropped micro-op is lost, so a breach is
+queue entry, its credit is returned, the queue's sticky bit in ``STATUS`` is
+set, and counter 14 counts it. A dropped store still writes its
+store-status entry and still sets the barrier of a younger load of its
+group that names it. The dropped micro-op is lost, so a breach is
 an error of rename and ``STATUS`` is for debug.
 
 Pipes
@@ -400,8 +412,15 @@ The test protocol is as follows.
   takes 1,500 cycles, 15 us at 100 MHz.
 * Capture: ``scan_en`` low and ``test_mode`` still high, so the fabric
   domain does not see a core reset through the synchronizer.
-* Shift is timed by the shift mode at 100 MHz. Capture is timed by the
-  functional mode, since ``test_mode`` reaches nothing but that clear.
+* Shift is timed by the shift mode at 100 MHz, at both levels. In that
+  mode ``test_mode`` is held at 1 and ``scan_en`` is an input on
+  ``core_clk`` with the 3.0 ns budget of every port, so its paths to the
+  scan enables and clock-gate test enables of ``core_clk`` are timed for
+  setup and hold. The AHB slave's 72 on ``fabric_clk`` are held at 1 and
+  not timed, because every path between the clocks is held to 1 ns, which
+  a port with 3 ns outside the block cannot meet. Capture is timed by the
+  functional mode, which holds ``scan_en`` low, since ``test_mode``
+  reaches nothing but that clear.
 
 The project checks the chains only by simulation. Every chain of the routed
 top shifts a pattern end to end in 4,772 cycles (Run 07). No test patterns
@@ -544,10 +563,10 @@ Two cases need care when the block is timed from its views:
   inside the block (58.6 ps at SS in sign-off, Run 09; not read again on
   layout K, where sign-off's check of it passes).
 * In OpenSTA the kit's clock gates pass no clock while their test enable is
-  held at 1, which leaves every gated register untimed in shift mode.
-  Shift-mode timing of the netlists there needs a copy of the sequential
-  libraries without the condition on the gates' clock arcs, as
-  ``make views-check`` reads.
+  held at 1, as the top's shift mode holds the AHB slave's two gates. The
+  registers behind them are then untimed in that mode unless the
+  sequential libraries are read without the condition on the gates' clock
+  arcs, as ``make views-check`` reads them.
 
 Power
 -----
@@ -972,16 +991,19 @@ inside the block as well.
 Status
 ------
 
-Both levels pass their whole sign-off (``SIGNOFF PASS rs_tile`` and
-``SIGNOFF PASS duckweed_rs``, Run 12, one ``make signoff`` of a clean
-checkout at commit b693ef5 with ``--record``), and ``signoff run
---release`` passes at both levels on clean checkouts with that run's
-record and layouts (the tile at b693ef5 and the top at 6f253d3). Flat
-timing across the hierarchy passes (SS setup +26.5 ps, SS hold +20.8 ps,
-FF hold +6.2 ps). Three of the project's own checks fail and stand in
-``signoff/pending``: the views check at the tile pins (below), crosstalk timing, which finds every group of the
-top's paths and the tile's select and tag match short by 100 to 420 ps of
-setup with switching neighbours counted (see Crosstalk), and the bound on
-glitches that neighbours throw onto quiet nets (1,055 top and 76 tile
-nets over the margin). The views agree with sign-off and the top's Liberty with flat timing at every port, but the tile's view misses flat timing at the tile pins by up to 25.9 ps of hold and 77.9 ps of setup (see Agreement), so ``make views-check`` fails. Glitch power holds every power target.
-Release 1.2 is this state.
+Both levels pass their whole sign-off (Run 13): ``SIGNOFF PASS rs_tile``
+in one ``make signoff`` of a clean checkout at commit 664c5fc with
+``--record``, and ``SIGNOFF PASS duckweed_rs`` with the configuration of
+commit ec3999e on the same build. Flat timing across the hierarchy passes
+(SS setup +26.2 ps, SS hold +20.8 ps, FF hold +7.6 ps). Four of the
+project's own checks fail and stand in ``signoff/pending``: crosstalk
+timing, which finds every group of the top's paths and the tile's select
+and tag match short by 100 to 460 ps of setup with switching neighbours
+counted (see Crosstalk); the bound on glitches that neighbours throw onto
+quiet nets (1,096 top and 76 tile nets over the margin); the top's own
+power at full load, 20.042 mW against the 20.0 mW target; and the views
+check at the tile pins, where the tile's view misses flat timing by up to
+26.0 ps of hold and 31.7 ps of setup (see Agreement). The views agree with
+sign-off and the top's Liberty with flat timing at every port. Glitch
+power holds every power target. The scan enables of the AHB slave are not
+timed in shift mode (see Scan and test).

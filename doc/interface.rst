@@ -18,7 +18,9 @@ Conventions
 * Per-slot and per-pipe fields are packed into flat vectors. Field F of
   slot or pipe i occupies ``[W*i + W-1 : W*i]``, with W the field width.
 * A store pointer (``sptr``) is 7 bits: bit 6 is the wrap bit and bits 5:0
-  index the 64-entry store-status table.
+  index the 64-entry store-status table. A store pointer is given again
+  only after its store has retired or been removed by a flush, so at most
+  64 stores are in flight.
 * Physical tags are 8 bits. Age tags are 10 bits and circular.
 * ``DEPTH`` is the number of entries in a queue. It is a parameter of
   ``rs_tile`` within 16 to 32 and is not visible as a port. The testbench
@@ -129,7 +131,8 @@ Slot order is program order: slot 0 is oldest.
    * - ``disp_barrier``
      - 8
      - 1
-     - load only: wait for the store named by ``disp_sptr``
+     - load only, ignored for other micro-ops: wait for the store named
+       by ``disp_sptr``
    * - ``disp_sptr``
      - 56
      - 7
@@ -141,7 +144,8 @@ Slot order is program order: slot 0 is oldest.
    * - ``disp_flush_age``
      - 10
      -
-     - age tag of the oldest micro-op to remove
+     - age tag of the oldest micro-op to remove, or the next age the
+       block would give, when it removes none
 
 Rename must send at most two slots to one queue in a cycle, and each only
 with a credit. A source that names no register is sent ready, and its tag
@@ -152,6 +156,7 @@ take the load's mask and lose its ready bit on the load's miss. If that
 load is then flushed, no ``wake_`` follows and the micro-op waits for the
 next load on the tag. Rename gives a tag to a new destination only after
 every micro-op that read its old value has left the block or was removed
+by a flush, and after the old value's ``wake_``, or its producer's removal
 by a flush. Otherwise a reader still issued in a shadow would take the new
 load's broadcast and issue again after its miss, with the new value.
 
@@ -199,7 +204,8 @@ again on ``wake_`` when its data is written back, hit or miss. A flushed
 load never comes on ``wake_``. A load that misses, issued in cycle i, comes
 on ``wake_`` no earlier than cycle i+4, after its cancel. An earlier refill
 would wake dependents that the pipe is about to drop, and they would never
-be re-armed.
+be re-armed. A load that hits comes on ``wake_`` no earlier than cycle
+i+1, and never when the pipe drops it.
 
 Store status (west edge)
 ------------------------
@@ -363,7 +369,8 @@ Registers
 ~~~~~~~~~
 
 All registers live in the core domain. An address in the 4 KB window that
-is not listed reads zero and ignores writes, with an OKAY response.
+is not listed reads zero and ignores writes, with an OKAY response. Bits
+that the table does not name read zero.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +588,9 @@ and a pending bit of the last store that used its index.
 * A ``stq_`` event in cycle c is registered at the west edge and takes
   effect in c+1: pending clears at the end of c+1 if the entry's wrap bit
   equals the event's. A store's own dispatch write wins over an event on
-  the same index in the same cycle.
+  the same index in the same cycle. A store's ``stq_`` events come no
+  earlier than cycle d+1 of its dispatch, and a store may retire without a
+  resolve event.
 * A flush in d+1 clears pending at the end of d+1 for every pending entry
   whose age is as young or younger than the flush age. Stores in the
   flush's own group are then written as usual.
@@ -634,9 +643,12 @@ Contract breach
 ~~~~~~~~~~~~~~~
 
 A third or later slot to one queue in one cycle, or a slot that finds no
-free entry, is dropped without touching any entry. Its credit is returned
-as above, the sticky bit of its queue in ``STATUS`` is set, and counter 14
-counts it.
+free entry, is dropped without touching any queue entry. A dropped store
+still writes its store-status entry and still sets the barrier of a younger
+load of its group that names it. The dropped slot's credit is returned as
+above, the sticky bit of its queue in ``STATUS`` is set, and counter 14
+counts it. A breach of allocation cycle d+1 is detected in d+2: ``STATUS``
+is set at the end of d+2, and counter 14 counts it as an event of d+1.
 
 Simultaneous events
 ~~~~~~~~~~~~~~~~~~~
@@ -706,16 +718,22 @@ can reach it) and each tile's gate from the third, until the tiles have
 left reset, so that every gated register takes its reset. For a reset of L cycles, slots and flushes
 offered up to cycle L+3 are ignored, and the first slot taken is the one
 offered in cycle 4 after the release, the cycle of the start-up credits.
-The fill bus is not affected.
+A core reset sets the age counter to 0. From cycle L+4 of a core reset,
+``wake_``, ``cancel_pipe`` and ``stq_`` concern only micro-ops dispatched
+after it. The fill bus is not affected.
 
 A core reset alone leaves the fabric domain running. From the cycle after
 the reset is seen there, every AHB transfer, including one in progress,
-ends with an ERROR response, until the core domain has left reset.
+ends with an ERROR response, until the core domain has left reset. A
+transfer answered with ERROR has no effect. A transfer under way when
+``core_rst_n`` falls that is answered OKAY took effect once, before the
+reset.
 
 The fabric side sees the release a fixed number of ``fabric_clk`` edges
 later. Number from 1 the rising edges of ``fabric_clk`` at which
 ``core_rst_n`` is high again. A transfer whose address phase is sampled on
-edges 1 to 4 ends with ERROR, and one sampled on edge 5 or later is served.
+edges 1 to 4 ends with ERROR, and one sampled on edge 5 or later is served,
+with wait states.
 Edge 5 comes more than 10 ns after the release, well after the core
 registers leave reset in cycle 4. A release that falls within the setup and
 hold window of a rising edge may be counted from the next edge.
