@@ -7,13 +7,15 @@ R11 come from that review. A second review of the same kind followed once
 the pipeline, the resets and the gating were worked out cycle by cycle, and
 gave S1 to S6. W1 was found while the specification was written, and W2 by the
 testbench's cases for unused sources and tags given again, after the
-release of 1.0, and P1 by the repair census of release 1.1. Every
+release of 1.0, and P1 by the repair census of release 1.1. W3 was found
+by the testbench's one-cycle core reset stepped across a fabric period,
+after the release of 1.2, and its fix was reviewed in the same way. Every
 finding was fixed in the plan, and the fixes are part of the specification
 and the Duckweed-RS interface. Later work that changes the architecture is
 reviewed in the same way and added here.
 
 The last column gives what has been run. Testbench results are at commit
-d1e0195, where all twelve runs pass in Verilator and in the four-state
+77903eb, where all twelve runs pass in Verilator and in the four-state
 simulator. Layout results are from Run 07 (both levels routed, whole
 sign-off runs).
 
@@ -292,6 +294,32 @@ sign-off runs).
      - The repair census and power breakdown of the top (Run 11)
      - 1.9 repeaters a bit and 2,082 fill-bus cells against 5,595;
        the fill bus takes 1.94 mW at idle against 2.93 (Run 11).
+   * - W3
+     - ``core_rst_n`` low for one cycle, and a ``COUNT_EN`` write whose
+       address phase is sampled on the first fabric edge after it falls.
+       The slave sees the reset two or three fabric edges late, raises the
+       request in that time and drops it one edge later with ERROR. The
+       core side leaves reset about five core cycles after the reset edge,
+       sees the request low in its first cycle and then performs the late
+       write, and ``COUNT_EN`` then reads the written value.
+     - serious
+     - The core side looks for the low request only from seven cycles
+       after its own reset, after the late request has risen. The slave
+       holds a new request for three fabric cycles after it sees the core
+       domain leave reset. ``fabric_clk`` must not stop while a transfer
+       is under way. The review of the fix found that a write cut off by
+       a one-cycle fabric reset can take the next transfer's address when
+       the request reaches the core side later than its address, which
+       needs a ``fabric_clk`` above about 480 MHz within the 1 ns bound on
+       each crossing path. At 400 MHz it cannot occur, and it is not
+       changed.
+     - ``test=reset_core`` with the reset stepped across a fabric period
+       in 0.1 ns steps; random resets of both domains with synchronizer
+       models that resolve either way, at 270 to 650 MHz, outside the
+       testbench
+     - ``test=reset_core`` passes at commit 77903eb and failed before it
+       ("AHB: read of 044 gave 0000a5a5"); the random runs found only the
+       fabric-reset case above, from 641 MHz up with ideal wires.
 
 Two points were noted without change.
 

@@ -496,13 +496,32 @@ the core in reset until it sees it leave, a pending or new transfer ends
 with the ERROR response and the request is dropped. The next transfer
 waits for the acknowledge to fall.
 
-The core side acts on a request only once it has seen the request low
-after its own reset, so a transfer that the slave has answered with ERROR
-has no effect. The request synchronizer on the core side has no reset for
-this reason. Cleared by a one-cycle core reset, it read as a low request
-while the request of a transfer already ended with ERROR was still high,
-and the core side then performed that write (fixed in commit d1e0195). The
-core side's read-data holding register has no reset either, so a core reset
+The core side acts on a request only once it has seen the request low,
+and it looks for the low request only from seven cycles after its own
+reset. Until the slave sees a core reset, up to three ``fabric_clk`` edges
+after ``core_rst_n`` falls, it can still take a transfer and raise its
+request, which it drops on the next edge. The core side's registers leave
+reset in cycle 4, counting the first cycle with the port high as cycle 0,
+so it looks for the low request from cycle 11, when the synchronizer shows
+the request as it was at the start of cycle 10. For a reset of one cycle,
+counting from the start of that cycle, the late request rises by 6.4 ns
+(the port's 430 ps, the 1 ns bound on the path to the reset synchronizer
+and two fabric periods) and falls by 8.9 ns, and the core side first
+samples it at 11.7 ns. A late request that is still high then is ignored
+until it has been seen low, and one that has fallen is never seen. A
+transfer that the slave has answered with ERROR therefore has no effect.
+
+The slave holds a new request for three ``fabric_clk`` cycles after it
+sees the core domain leave reset, as it does after a fabric reset. It sees
+the release on the fourth edge after it, so no new request rises within
+seven fabric periods (17.5 ns) of the release, and the core side has seen
+the request low by then. ``fabric_clk`` must not stop while a transfer is
+under way, because a slave stopped in that window would raise the request
+of a transfer taken before a core reset only once its clock runs again.
+
+The request synchronizer on the core side has no reset, so that after a
+core reset it shows the real level of the request at once. The core
+side's read-data holding register has no reset either, so a core reset
 cannot change the data of a read that the fabric side is completing.
 
 Fabric reset
@@ -1428,7 +1447,9 @@ also passes ``+period_ns=1.06667``.
      - one-cycle and longer core resets alone in mid-traffic and during AHB
        writes, a transfer started inside a reset, dispatch attempts up to
        the start-up credits, fill beats during and right after a reset, an
-       access in the first cycle after
+       access in the first cycle after, and a ``COUNT_EN`` write taken on
+       the first fabric edge after a one-cycle reset falls, with the reset
+       stepped across a fabric period in 0.1 ns steps
    * - ``test=reset_fabric``
      - fabric resets alone during a read and a write, at every wait state
        of each, with the next transfer in the first cycle after
@@ -1443,7 +1464,7 @@ also passes ``+period_ns=1.06667``.
    * - ``test=random +seed=2``
      - the same with a second seed
 
-At commit d1e0195 all twelve runs pass in Verilator and in the four-state
+At commit 77903eb all twelve runs pass in Verilator and in the four-state
 simulator.
 
 .. list-table::
@@ -1531,8 +1552,8 @@ partial run the six empty tiles at the idle run's figure.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 8fc6612. Its last two changes came from the
-layout of the top (Run 07):
+The RTL was frozen at commit 8fc6612. Its last two changes before the
+freeze came from the layout of the top (Run 07):
 
 * The store table's 64 age compares with the flush age moved one cycle
   ahead, after the placed top missed setup by 30.9 ps on the barrier inputs
@@ -1542,8 +1563,11 @@ layout of the top (Run 07):
   gates at the east end on the worst path (-99 ps at ``u_tile0/ext_tag``).
 
 Neither changes what is seen at the ports. Later RTL changes need a reason
-from a report, a review or a failing test, and are made as ECOs on the
-frozen design. The die outline of the frozen design, 264.816 by 315.360 um
+from a report, a review or a failing test. A change that must leave a
+layout in place is made as an ECO on the frozen design, and any other is
+laid out again. One change has been made since the freeze, from a failing
+test: the register handshake's wait after a core reset (commit 77903eb,
+see Core reset), for which the top was laid out again (Run 13). The die outline of the frozen design, 264.816 by 315.360 um
 (83,512 um2, aspect 1.191, see Die outline), joins the limits as the goal
 on die area.
 
