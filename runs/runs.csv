@@ -57,3 +57,8 @@ run,commit,level,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,re
 12,6f253d3,duckweed_rs,"signoff run --release (clean checkout; the build held no report of the tile's sign-off; failed levels and record)",+35.7,0,+6.1 (FF),1064,0 (deck; 219690 in stock rules not judged),5214.3 cells 83512 die,40642 placed,12-crosstalk-glitch-views.rst
 12,6f253d3,duckweed_rs,signoff run --release (clean checkout; layout of the release build with the tile's sign-off report beside it),+35.7,0,+6.1 (FF),1064,0 (deck; 219690 in stock rules not judged),5214.3 cells 83512 die,40642 placed,12-crosstalk-glitch-views.rst
 12,a3c8d39,both,"make views-check on the release build of b693ef5 (views against sign-off pass, the top's Liberty within 3.5 ps of flat timing; the tile pins fail: hold -25.9 ps at SS, setup -77.9 ps on free_count[4])",not run,not run,not run,not run,not run,not read,not read,12-crosstalk-glitch-views.rst
+13,a9c9724,both,"make signoff (clean checkout; stopped after the top's sign-off failed constrained: scan_en's false paths between the clocks' references left crossings unbounded)",+31.4,0,+9.8 (FF),880,not read,5306.9 cells 83512 die,41577 placed,13-handshake-scan-enable.rst
+13,7f37b61,duckweed_rs,"signoff run --early on the synthesized netlist in CI (sdc fails: set_max_delay 10 ns against the 1 ns limit)",not run,not run,not run,not run,not run,not read,24628 synthesized,13-handshake-scan-enable.rst
+13,664c5fc,both,"make signoff (clean checkout; empty build folder; --record; 6343 s; failed steps: signoff-top (crossings in shift mode) crosstalk-timing noise-bound power-breakdown views-check)",+31.4,0,+9.8 (FF),880,0 (deck; 222657 in stock rules not judged),5306.9 cells 83512 die,41577 placed,13-handshake-scan-enable.rst
+13,ec3999e,duckweed_rs,"signoff run --record on the build of 664c5fc, own out folder (SIGNOFF PASS, 28 passed; 2198 s)",+31.4,0,+9.8 (FF),880,0 (deck; stock rules not judged),5306.9 cells 83512 die,41577 placed,13-handshake-scan-enable.rst
+13,664c5fc,rs_tile,"make signoff, tile's sign-off (SIGNOFF PASS, 26 passed; layout unchanged, DEF equal byte for byte to a build of b9b0d1f)",+4.9,0,+6.7 (FF),86,0 (deck; 12044 in stock rules not judged),3713.7,27415 placed,13-handshake-scan-enable.rst
