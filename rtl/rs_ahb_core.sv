@@ -32,9 +32,7 @@ module rs_ahb_core
   localparam logic [11:0] CONFIG_ADDR = 12'h050;
 
   logic              req_seen;
-  logic [2:0]        settle;        // cycles since reset, up to 7
-  logic              settled;
-  logic              seen_low;      // req was low since settled
+  logic              seen_low;      // req was low since reset
   logic              start;
   logic              access;
   logic              capture_clk;
@@ -68,21 +66,8 @@ module rs_ahb_core
     .q     (req_seen)
   );
 
-  // The fabric side sees a core reset up to three of its cycles late, and
-  // until then it can raise the request of a transfer that it will end with
-  // an error. That request rises within 6.5 ns of the reset edge. The core
-  // side waits seven cycles after its own reset, 11.7 ns after the edge of a
-  // one-cycle reset, and then acts only on a request that it has seen low.
-  // The fabric side raises no new request within 17 ns of the release.
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      settle <= '0;
-    end else if (!settled) begin
-      settle <= settle + 3'd1;
-    end
-  end
-
-  assign settled = &settle;
+  // A request that was already high when the core left reset belongs to a
+  // transfer that the fabric side has ended with an error, so it is skipped.
   assign start = req_seen & seen_low & ~ack & ~access;
 
   always_ff @(posedge core_clk) begin
@@ -91,7 +76,7 @@ module rs_ahb_core
       access <= 1'b0;
       ack <= 1'b0;
     end else begin
-      if (settled && !req_seen) begin
+      if (!req_seen) begin
         seen_low <= 1'b1;
       end
       access <= start;

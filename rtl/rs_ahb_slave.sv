@@ -78,10 +78,8 @@ module rs_ahb_slave (
   // cycles (3.2 ns) after the reset edge. Requests are held for three cycles
   // after the reset, so the first one rests on a sample of ack taken 5 ns
   // after that edge, and a stale acknowledge cannot end the next transfer.
-  // They are held as long after the core domain leaves reset, so that no
-  // request rises before the core side has begun to watch for a low one.
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n || !core_run_q2) begin
+    if (!fabric_rst_n) begin
       settle <= '0;
     end else if (!settled) begin
       settle <= settle + 2'd1;
