@@ -20,7 +20,7 @@ GLITCH_TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
 GLITCH_SCOPE := glitch_dump/tb/dut
 GLITCH_BENCH := $(GLITCH_DIR)/obj/Vglitch_dump
 GLITCH_SOURCES := tb/cells/ICGx1_ASAP7_75t_R.sv \
-  $(shell $(PYTHON) -c "import json;d=json.load(open('designs/duckweed_rs.json'));print(' '.join(d['files']+d['bench']['files']))")
+  $(shell $(PYTHON) -c "import json;d=json.load(open('designs/duckweed_rs_eco.json'));print(' '.join(d['files']+d['bench']['files']))")
 
 # BENCH WITH DUMP HARNESS
 $(GLITCH_BENCH): $(GLITCH_SOURCES) tb/duckweed_rs_ports.svh scripts/glitch_dump.sv tools/glitch_trace.vlt

@@ -7,10 +7,10 @@ POPPY_DIR = $(BUILD_DIR)/sim-poppy
 POPPY_THREADS ?= 4
 POPPY_RUNS := workload idle partial cancel flush barrier reset_core reset_fabric breach ahb random1 random2
 POPPY_SOURCES = tb/cells/ICGx1_ASAP7_75t_R.sv \
-  $(shell $(PYTHON) -c "import json;d=json.load(open('designs/duckweed_rs.json'));print(' '.join(d['files']+d['bench']['files']))")
+  $(shell $(PYTHON) -c "import json;d=json.load(open('designs/duckweed_rs_eco.json'));print(' '.join(d['files']+d['bench']['files']))")
 
 .PHONY: sim-four-state
-sim-four-state:
+sim-four-state: $(ECO_RTL_FILES)
 	mkdir -p $(POPPY_DIR)
 	@pass=0; fail=0; \
 	for run in $(POPPY_RUNS); do \

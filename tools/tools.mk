@@ -49,6 +49,9 @@ $(eval $(call content_stamp,tile-synth,$(TILE_RTL) constraints/rs_tile.func.sdc 
 $(eval $(call content_stamp,top-synth,$(TOP_RTL) constraints/duckweed_rs.func.sdc tools/synth.tcl))
 $(eval $(call content_stamp,tile-views,flow/write_abstract.tcl constraints/rs_tile.func.sdc))
 $(eval $(call content_stamp,eco,flow/eco.tcl constraints/rs_tile.func.sdc constraints/duckweed_rs.func.sdc))
+HANDSHAKE_RTL := $(patsubst rtl/rs_ahb_%.sv,$(ECO_RTL_DIR)/rs_ahb_%.sv,$(TOP_RTL))
+$(eval $(call content_stamp,handshake-synth,$(HANDSHAKE_RTL) constraints/duckweed_rs.func.sdc tools/synth.tcl))
+$(eval $(call content_stamp,handshake-eco,flow/eco_handshake.tcl))
 
 # SYNTHESIS
 $(BUILD_DIR)/rs_tile/synth/rs_tile.v: $(BUILD_DIR)/stamps/tile-synth.md5
@@ -61,6 +64,14 @@ $(BUILD_DIR)/duckweed_rs/synth/duckweed_rs.v: $(BUILD_DIR)/stamps/top-synth.md5
 	mkdir -p $(@D)
 	SCAN_ENABLE_FREE=1 $(GATESYN) tools/synth.tcl -top duckweed_rs -sdc constraints/duckweed_rs.func.sdc \
 	  -out $(@D) -threads $(THREADS) -blackbox rs_tile -- $(TOP_RTL) > $(@D).log 2>&1 || (tail -20 $(@D).log; false)
+	tail -6 $(@D).log
+
+# The release RTL, with the handshake patch, synthesized the same way. The
+# ECO's sign-off proves its layout against this netlist.
+$(BUILD_DIR)/handshake/synth/duckweed_rs.v: $(BUILD_DIR)/stamps/handshake-synth.md5
+	mkdir -p $(@D)
+	SCAN_ENABLE_FREE=1 $(GATESYN) tools/synth.tcl -top duckweed_rs -sdc constraints/duckweed_rs.func.sdc \
+	  -out $(@D) -threads $(THREADS) -blackbox rs_tile -- $(HANDSHAKE_RTL) > $(@D).log 2>&1 || (tail -20 $(@D).log; false)
 	tail -6 $(@D).log
 
 # The flow starts from the gatesyn netlist, placed where its own synthesis
@@ -108,8 +119,9 @@ endef
 $(eval $(call layout,rs_tile))
 $(eval $(call layout,duckweed_rs))
 
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place top-synth top-floorplan top-global-place top-place
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place top-synth top-floorplan top-global-place top-place handshake-synth
 tile-synth: $(BUILD_DIR)/rs_tile/synth/rs_tile.v
+handshake-synth: $(BUILD_DIR)/handshake/synth/duckweed_rs.v
 tile-floorplan: $(rs_tile_RESULTS)/2_floorplan.odb
 tile-global-place: $(rs_tile_RESULTS)/3_3_place_gp.odb
 tile-place: $(rs_tile_RESULTS)/3_6_place_repair_timing.odb
@@ -296,6 +308,8 @@ $(BUILD_DIR)/$(1)/eco/final.stamp: $(BUILD_DIR)/$(1)/eco/7_eco.odb
 	cp $$($(1)_RESULTS)/6_final.def $(BUILD_DIR)/$(1)/final/$(1).def
 	cp $$($(1)_RESULTS)/6_final.v $(BUILD_DIR)/$(1)/final/$(1).v
 	cp $$($(1)_RESULTS)/6_final.gds $(BUILD_DIR)/$(1)/final/$(1).gds
+	$(if $(filter duckweed_rs,$(1)),mkdir -p $(BUILD_DIR)/$(1)/frozen; \
+	  for kind in odb def v gds spef; do cp $$($(1)_RESULTS)/6_final.$$$$kind $(BUILD_DIR)/$(1)/frozen/$(1).$$$$kind || exit 1; done)
 	touch $$@
 endef
 $(eval $(call eco,rs_tile,,,M5))
@@ -304,3 +318,27 @@ $(eval $(call eco,duckweed_rs,$(abspath $(TILE_OCV_VIEWS))/rs_tile_ss.lib,$(absp
 .PHONY: tile-eco top-eco
 tile-eco: $(BUILD_DIR)/rs_tile/eco/final.stamp
 top-eco: $(BUILD_DIR)/duckweed_rs/eco/final.stamp
+
+# HANDSHAKE ECO ON THE FROZEN TOP
+# The top's routed database after the ECO above is release 1.2's, rebuilt
+# from the frozen RTL, and a copy of it stays in frozen/. The register
+# handshake change is made on that copy, and the result takes the place of
+# the filled database for the final report and GDS merge, as above.
+HANDSHAKE_DIR := $(BUILD_DIR)/duckweed_rs/handshake
+$(HANDSHAKE_DIR)/8_handshake.odb: $(BUILD_DIR)/duckweed_rs/eco/final.stamp $(BUILD_DIR)/stamps/handshake-eco.md5
+	mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) LEVEL_DB=$(BUILD_DIR)/duckweed_rs/frozen/duckweed_rs.odb ECO_DIR=$(@D) ECO_TOP_LAYER=M7 \
+	  ECO_FILL_CELLS='$(ECO_FILL)' $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eco_handshake.tcl > $(@D).log 2>&1 \
+	  || (tail -20 $(@D).log; false)
+	grep -E '^(handshake ECO|placed )' $(@D).log
+$(HANDSHAKE_DIR)/final.stamp: $(HANDSHAKE_DIR)/8_handshake.odb
+	cp $< $(duckweed_rs_RESULTS)/6_1_fill.odb
+	rm -f $(duckweed_rs_RESULTS)/6_final.* $(duckweed_rs_RESULTS)/6_1_merged.gds
+	$(call orfs,duckweed_rs) do-6_final.sdc do-6_report do-gds
+	cp $(duckweed_rs_RESULTS)/6_final.def $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.def
+	cp $(duckweed_rs_RESULTS)/6_final.v $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.v
+	cp $(duckweed_rs_RESULTS)/6_final.gds $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.gds
+	touch $@
+
+.PHONY: top-handshake
+top-handshake: $(HANDSHAKE_DIR)/final.stamp
