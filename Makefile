@@ -5,8 +5,25 @@ SIGNOFF_JOBS ?= 8
 VERILATOR ?= verilator
 PYTHON ?= python3
 
-.PHONY: all sim model lint ci ci-frontend ci-tile-place ci-equivalence ci-early ci-floorplan signoff signoff-layout views picture clean
+.PHONY: all sim model lint ci ci-frontend ci-tile-place ci-equivalence ci-early ci-floorplan signoff signoff-layout views picture clean eco-rtl
 all: tile-place top-place
+
+# RELEASE RTL
+# rtl/ holds the RTL frozen at release 1.2, from which the top's frozen
+# layout is rebuilt. The register handshake change after it is an ECO:
+# eco/handshake.patch is applied to a copy of the two files that it touches,
+# and the release's simulations, synthesis and sign-off read that copy. The
+# sign-off configurations name it under build/, so it stays there.
+ECO_RTL_DIR := build/handshake/rtl
+ECO_PATCH := eco/handshake.patch
+ECO_RTL_FILES := $(ECO_RTL_DIR)/rs_ahb_core.sv $(ECO_RTL_DIR)/rs_ahb_slave.sv
+$(ECO_RTL_DIR)/rs_ahb_core.sv: $(ECO_PATCH) rtl/rs_ahb_core.sv rtl/rs_ahb_slave.sv
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp rtl/rs_ahb_core.sv rtl/rs_ahb_slave.sv $(@D)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(dir $(@D)) < $(ECO_PATCH)
+$(ECO_RTL_DIR)/rs_ahb_slave.sv: $(ECO_RTL_DIR)/rs_ahb_core.sv
+eco-rtl: $(ECO_RTL_FILES)
 
 include tools/tools.mk
 include tools/sim.mk
@@ -23,8 +40,8 @@ include tools/glitch.mk
 BENCH_RUNS := workload idle partial cancel flush barrier reset_core reset_fabric breach ahb random1 random2
 SIM_DIR := $(BUILD_DIR)/sim
 bench_plusargs = $(if $(filter random1,$(1)),+test=random +seed=1,$(if $(filter random2,$(1)),+test=random +seed=2,+test=$(1)))
-RTL_FILES := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('designs/duckweed_rs.json'))['files']))")
-BENCH_FILES := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('designs/duckweed_rs.json'))['bench']['files']))")
+RTL_FILES := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('designs/duckweed_rs_eco.json'))['files']))")
+BENCH_FILES := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('designs/duckweed_rs_eco.json'))['bench']['files']))")
 
 $(SIM_DIR)/obj/Vduckweed_rs_tb: $(RTL_FILES) $(BENCH_FILES) tb/duckweed_rs_ports.svh tb/cells/ICGx1_ASAP7_75t_R.sv
 	mkdir -p $(SIM_DIR)
@@ -46,7 +63,7 @@ sim: $(SIM_DIR)/obj/Vduckweed_rs_tb
 # CONTINUOUS INTEGRATION
 ci: ci-frontend ci-tile-place ci-equivalence ci-early ci-floorplan
 
-ci-frontend:
+ci-frontend: eco-rtl
 	$(SIGNOFF) run signoff/duckweed_rs.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff/ci-top
 	$(SIGNOFF) run signoff/rs_tile.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD_DIR)/signoff/ci-tile
 
@@ -54,9 +71,9 @@ ci-tile-place: $(BUILD_DIR)/rs_tile/global_place.def
 
 ci-equivalence: tile-equivalence
 
-ci-early: $(BUILD_DIR)/rs_tile/global_place.def top-synth
+ci-early: $(BUILD_DIR)/rs_tile/global_place.def handshake-synth
 	$(SIGNOFF) run signoff/rs_tile.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/rs_tile/global_place.def
-	$(SIGNOFF) run signoff/duckweed_rs.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/duckweed_rs/synth/duckweed_rs.v
+	$(SIGNOFF) run signoff/duckweed_rs.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/handshake/synth/duckweed_rs.v
 
 ci-floorplan: $(BUILD_DIR)/rs_tile/global_place.def
 	FLOW_HOME=$(FLOW_HOME) scripts/check_floorplan.sh rs_tile $<
@@ -72,12 +89,12 @@ ci-floorplan: $(BUILD_DIR)/rs_tile/global_place.def
 TOP_BUMPS := signoff/duckweed_rs.bumps.toml
 
 # Generated from the routed top and committed, since sign-off reads it.
-$(TOP_BUMPS): $(BUILD_DIR)/duckweed_rs/eco/final.stamp scripts/bump_sources.py flow/duckweed_rs/config.mk
+$(TOP_BUMPS): $(BUILD_DIR)/duckweed_rs/handshake/final.stamp scripts/bump_sources.py flow/duckweed_rs/config.mk
 	$(PYTHON) scripts/bump_sources.py $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.def --pitch $$(sed -n 's/^export BUMP_PITCH = //p' flow/duckweed_rs/config.mk) \
 	  --pad $$(sed -n 's/^export BUMP_PAD = //p' flow/duckweed_rs/config.mk) -o $@
 
-# The top's release layout is the one after its ECO.
-signoff-layout: tile-gds tile-views top-eco $(TOP_BUMPS)
+# The top's release layout is the one after the handshake ECO.
+signoff-layout: tile-gds tile-views top-handshake $(TOP_BUMPS)
 
 SIGNOFF_STEPS := signoff-tile signoff-top netsim-tile netsim-top netsim-faults-tile netsim-faults-top flat-timing flat-timing-fault \
   crosstalk-timing crosstalk-timing-fault noise-bound noise-bound-fault power-ratios glitch-power glitch-power-fault power-breakdown slvt-share \
@@ -110,7 +127,7 @@ signoff: signoff-layout
 # DEF and the tile's abstract.
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 .PHONY: picture
-picture: $(BUILD_DIR)/duckweed_rs/eco/final.stamp $(TILE_VIEWS)/rs_tile.lef scripts/layout_picture.py
+picture: $(BUILD_DIR)/duckweed_rs/handshake/final.stamp $(TILE_VIEWS)/rs_tile.lef scripts/layout_picture.py
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BUILD_DIR)/duckweed_rs/final/duckweed_rs.def \
 	  $(TILE_VIEWS)/rs_tile.lef runs/duckweed_rs_floorplan.png --width 600
 
