@@ -94,7 +94,7 @@ $(TOP_BUMPS): $(BUILD_DIR)/duckweed_rs/handshake/final.stamp scripts/bump_source
 	  --pad $$(sed -n 's/^export BUMP_PAD = //p' flow/duckweed_rs/config.mk) -o $@
 
 # The top's release layout is the one after the handshake ECO.
-signoff-layout: tile-gds tile-views top-handshake $(TOP_BUMPS)
+signoff-layout: tile-gds tile-views top-handshake handshake-synth $(TOP_BUMPS)
 
 SIGNOFF_STEPS := signoff-tile signoff-top netsim-tile netsim-top netsim-faults-tile netsim-faults-top flat-timing flat-timing-fault \
   crosstalk-timing crosstalk-timing-fault noise-bound noise-bound-fault power-ratios glitch-power glitch-power-fault power-breakdown slvt-share \

@@ -28,8 +28,8 @@
     "files": [
       "rtl/sync_bit.sv",
       "rtl/sync_reset.sv",
-      "rtl/rs_ahb_core.sv",
-      "rtl/rs_ahb_slave.sv",
+      "build/handshake/rtl/rs_ahb_core.sv",
+      "build/handshake/rtl/rs_ahb_slave.sv",
       "rtl/rs_counter.sv",
       "rtl/rs_counters.sv",
       "rtl/rs_credit.sv",
