@@ -83,8 +83,9 @@ def scan_chains_setting(config):
 
 
 class Level:
-    def __init__(self, modules, name, flow_dir):
+    def __init__(self, modules, name, flow_dir, added=None):
         self.name = name
+        self.added = added or {}
         self.module = modules[name]
         self.modules = modules
         self.flow_dir = flow_dir
@@ -192,6 +193,8 @@ class Level:
     # (scan_in, scan_out, clock, length, owner) of each chain in port order.
     # The scan flops of a clock are shared among its chains as the stitching
     # shares them. A chain that enters a block takes the block's own chain.
+    # Flops that an ECO stitched into a chain after the layout are added to
+    # that chain alone.
     def chains(self):
         setting = scan_chains_setting(Path(self.flow_dir) / self.name / "config.mk")
         counts = self.scan_flops()
@@ -202,10 +205,17 @@ class Level:
         for clock, count in counts.items():
             if clock not in per_clock:
                 raise NetlistError(f"{self.name}: {count} scan flops on {clock}, which has no chain")
+        own_inputs = {scan_in for ports in per_clock.values() for scan_in, _ in ports}
+        for scan_in in self.added:
+            if scan_in not in own_inputs:
+                raise NetlistError(f"{self.name}: flops are added to {scan_in}, which starts none of its own chains")
         for clock, ports in per_clock.items():
-            total = counts.get(clock, 0)
+            added = sum(self.added.get(scan_in, 0) for scan_in, _ in ports)
+            total = counts.get(clock, 0) - added
+            if total < 0:
+                raise NetlistError(f"{self.name}: {added} flops added on {clock}, which has {counts.get(clock, 0)}")
             for index, (scan_in, scan_out) in enumerate(ports):
-                length = total * (index + 1) // len(ports) - total * index // len(ports)
+                length = total * (index + 1) // len(ports) - total * index // len(ports) + self.added.get(scan_in, 0)
                 result[scan_in] = (scan_in, scan_out, clock, length, f"{self.name} {clock}")
 
         _, high, low = self.module["ports"]["scan_in"]
@@ -230,13 +240,23 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--flow-dir", default="flow")
     parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--added", action="append", default=[], metavar="SCAN_IN=COUNT",
+                        help="flops that an ECO stitched into the top's chain at SCAN_IN after the layout")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
     try:
+        added = {}
+        for item in args.added:
+            match = re.fullmatch(r"(scan_in\[\d+\])=(\d+)", item)
+            if not match or int(match.group(2)) == 0:
+                raise NetlistError(f"--added {item}: expected scan_in[N]=COUNT with COUNT above 0")
+            added[match.group(1)] = added.get(match.group(1), 0) + int(match.group(2))
         modules = parse(args.netlists)
         if args.top not in modules:
             raise NetlistError(f"no module {args.top}")
-        level = Level(modules, args.top, args.flow_dir)
+        level = Level(modules, args.top, args.flow_dir, added)
+        for scan_in, count in sorted(added.items()):
+            print(f"{args.top}: {count} flops added to the chain at {scan_in} after the layout")
         chains = level.chains()
         levels = [level] + [Level(modules, name, args.flow_dir) for name in sorted(modules) if name != args.top]
         counts = {item.name: item.scan_flops() for item in levels}
