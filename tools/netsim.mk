@@ -35,11 +35,11 @@ $(NETSIM_DIR)/cells/kit_cells.v: $(NETSIM_KIT_LOGIC) $(NETSIM_KIT_SEQ)
 	$(call flavours,$(NETSIM_KIT_SEQ) $(NETSIM_KIT_LOGIC),$@)
 
 # SCAN SHIFT
-# $(call netsim_scan,DIR,MODULE,DEFINES,NETLISTS)
+# $(call netsim_scan,DIR,MODULE,DEFINES,NETLISTS,PLAN_OPTIONS)
 # The model is built without C++ optimization, which shortens the build
 # several times over, and a few thousand shift cycles still run in seconds.
 netsim_scan = mkdir -p $(1) \
-  && { $(PYTHON) scripts/scan_plan.py --top $(2) --plusargs $(1)/plan.args $(4) > $(1)/plan.log; \
+  && { $(PYTHON) scripts/scan_plan.py --top $(2) --plusargs $(1)/plan.args $(5) $(4) > $(1)/plan.log; \
        status=$$?; cat $(1)/plan.log; test $$status -eq 0; } \
   && { $(VERILATOR) --binary --timing -j $(NETSIM_THREADS) --top-module scan_shift_tb $(3) \
        -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --x-initial unique --x-assign unique \
@@ -66,8 +66,12 @@ NETSIM_RESET := tb/netlist/reset_x_tb.sv $(NETSIM_DIR)/cells/kit_cells.v
 netsim-scan-tile: $(NETSIM_TILE) $(NETSIM_SCAN)
 	@$(call netsim_scan,$(NETSIM_DIR)/scan-tile,rs_tile,,$(NETSIM_TILE))
 
+# The handshake ECO stitches its three settle flops into chain 18 after the
+# layout has shared the top's flops among its chains.
+NETSIM_SCAN_ADDED_TOP := --added 'scan_in[18]=3'
+
 netsim-scan-top: $(NETSIM_TOP) $(NETSIM_TILE) $(NETSIM_SCAN)
-	@$(call netsim_scan,$(NETSIM_DIR)/scan-top,duckweed_rs,-DNETSIM_TOP,$(NETSIM_TOP) $(NETSIM_TILE))
+	@$(call netsim_scan,$(NETSIM_DIR)/scan-top,duckweed_rs,-DNETSIM_TOP,$(NETSIM_TOP) $(NETSIM_TILE),$(NETSIM_SCAN_ADDED_TOP))
 
 netsim-reset-tile: $(NETSIM_TILE) $(NETSIM_RESET)
 	@$(call netsim_reset,$(NETSIM_DIR)/reset-tile,,$(NETSIM_TILE),$(NETSIM_RESET_ARGS))
@@ -111,7 +115,7 @@ netsim-faults-tile: $(NETSIM_TILE) $(NETSIM_SCAN) $(NETSIM_RESET)
 netsim-faults-top: $(NETSIM_TOP) $(NETSIM_TILE) $(NETSIM_SCAN) $(NETSIM_RESET)
 	mkdir -p $(NETSIM_FAULTS)
 	tests/cases/scan_chain_cut.sh $(NETSIM_TOP) $(NETSIM_FAULTS)/top_scan_cut.v
-	@if $(call netsim_scan,$(NETSIM_FAULTS)/top-scan-cut,duckweed_rs,-DNETSIM_TOP,$(NETSIM_FAULTS)/top_scan_cut.v $(NETSIM_TILE)); \
+	@if $(call netsim_scan,$(NETSIM_FAULTS)/top-scan-cut,duckweed_rs,-DNETSIM_TOP,$(NETSIM_FAULTS)/top_scan_cut.v $(NETSIM_TILE),$(NETSIM_SCAN_ADDED_TOP)); \
 	  $(call netsim_missed,cut chain)
 	grep '^chain .*: FAIL, does not shift' $(NETSIM_FAULTS)/top-scan-cut/run.log
 	tests/cases/reset_flop_lost.sh $(NETSIM_TOP) $(NETSIM_FAULTS)/top_reset_lost.v 'u_ahb_slave.ahb_hresp$$'
