@@ -62,3 +62,9 @@ run,commit,level,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,re
 13,664c5fc,both,"make signoff (clean checkout; empty build folder; --record; 6343 s; failed steps: signoff-top (crossings in shift mode) crosstalk-timing noise-bound power-breakdown views-check)",+31.4,0,+9.8 (FF),880,0 (deck; 222657 in stock rules not judged),5306.9 cells 83512 die,41577 placed,13-handshake-scan-enable.rst
 13,ec3999e,duckweed_rs,"signoff run --record on the build of 664c5fc, own out folder (SIGNOFF PASS, 28 passed; 2198 s)",+31.4,0,+9.8 (FF),880,0 (deck; stock rules not judged),5306.9 cells 83512 die,41577 placed,13-handshake-scan-enable.rst
 13,664c5fc,rs_tile,"make signoff, tile's sign-off (SIGNOFF PASS, 26 passed; layout unchanged, DEF equal byte for byte to a build of b9b0d1f)",+4.9,0,+6.7 (FF),86,0 (deck; 12044 in stock rules not judged),3713.7,27415 placed,13-handshake-scan-enable.rst
+14,d63ba51,duckweed_rs,"handshake ECO on the frozen top (release 1.2 rebuilt from the frozen RTL, 40642 placed cells; 12 cells added, 21 nets routed again, no router violation)",not read,not read,not read,1064,0 (router),not read,40654 placed,14-handshake-eco.rst
+14,d63ba51,both,"make signoff (clean clone; stopped in the tile's sign-off: reset_core failed in the tile's bench, which read the frozen AHB modules)",not read,not read,not read,not read,not read,not read,not read,14-handshake-eco.rst
+14,d3adb36,duckweed_rs,"make signoff (clean clone; empty build folder; --record; 5887 s; SIGNOFF PASS, 29 passed; failed steps: netsim-top (scan plan) crosstalk-timing noise-bound views-check)",+35.3,0,+6.1 (FF),1064,0 (deck; 219689 in stock rules not judged),5216.5 cells 83512 die,40654 placed,14-handshake-eco.rst
+14,d3adb36,rs_tile,"make signoff, tile's sign-off (SIGNOFF PASS, 26 passed; DEF equal to run 13's)",+4.9,0,+6.7 (FF),86,0 (deck; 12044 in stock rules not judged),3713.7,27415 placed,14-handshake-eco.rst
+14,2356dd5,duckweed_rs,"netsim-top and netsim-faults-top on the build of d3adb36 (all 20 chains shift; both faults caught)",not run,not run,not run,not run,not run,not read,not read,14-handshake-eco.rst
+14,d3adb36,duckweed_rs,"frozen top on the build of d3adb36: signoff --only parasitics,slack with its own configuration, and crosstalk timing of the top at SS (hold -4.4 ps with neighbours)",+35.7,0,+6.1 (FF),not read,not run,not read,40642 placed,14-handshake-eco.rst

@@ -4,19 +4,19 @@ duckweed_rs,bench_issue_rate,1
 duckweed_rs,bench_wakeup_loop_cycles,2
 duckweed_rs,bench_window_end_ns,1667.2
 duckweed_rs,bench_window_start_ns,68.2
-duckweed_rs,cell_area_um2,5306.87
+duckweed_rs,cell_area_um2,5216.46
 duckweed_rs,core_area_um2,82887
 duckweed_rs,die_area_um2,83512.4
 duckweed_rs,excepted_endpoints,248
 duckweed_rs,exceptions,12
-duckweed_rs,hold_slack_ns,0.009796
+duckweed_rs,hold_slack_ns,0.006103
 duckweed_rs,max_delays_ns,1
 duckweed_rs,period_ns,1.06666
-duckweed_rs,power_mw,72.1434
-duckweed_rs,setup_slack_ns,0.031356
+duckweed_rs,power_mw,70.9659
+duckweed_rs,setup_slack_ns,0.035286
 duckweed_rs,synth_cells,24628
 duckweed_rs,timed_endpoints,33062
-duckweed_rs,wire_length_um,1.13216e+06
+duckweed_rs,wire_length_um,1.11871e+06
 rs_tile,bench_dispatch_to_issue_cycles,3
 rs_tile,bench_issue_rate,1
 rs_tile,bench_wakeup_loop_cycles,2
