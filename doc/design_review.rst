@@ -15,8 +15,8 @@ and the Duckweed-RS interface. Later work that changes the architecture is
 reviewed in the same way and added here.
 
 The last column gives what has been run. Testbench results are at commit
-77903eb, where all twelve runs pass in Verilator and in the four-state
-simulator. Layout results are from Run 07 (both levels routed, whole
+d63ba51, the frozen RTL with the handshake patch, where all twelve runs
+pass in Verilator and in the four-state simulator. Layout results are from Run 07 (both levels routed, whole
 sign-off runs).
 
 .. list-table::
@@ -317,9 +317,11 @@ sign-off runs).
        in 0.1 ns steps; random resets of both domains with synchronizer
        models that resolve either way, at 270 to 650 MHz, outside the
        testbench
-     - ``test=reset_core`` passes at commit 77903eb and failed before it
-       ("AHB: read of 044 gave 0000a5a5"); the random runs found only the
-       fabric-reset case above, from 641 MHz up with ideal wires.
+     - ``test=reset_core`` passes with the handshake patch (commit
+       d63ba51, and in the top's sign-off on the RTL and on the ECO's
+       netlist, Run 14) and fails on the frozen RTL ("AHB: read of 044
+       gave 0000a5a5"); the random runs found only the fabric-reset case
+       above, from 641 MHz up with ideal wires.
 
 Two points were noted without change.
 

@@ -96,8 +96,8 @@ Clock latency
 
 The insertion delays below are measured from the clock pin with extracted
 parasitics and propagated clocks, without derates. The top's figures come
-from the clock-tree report of the routed top after its ECO (Run 11,
-layout K), and the tile's from its timing views (Run 07; the tile is
+from the clock-tree report of the routed top after the handshake ECO
+(Run 14), and the tile's from its timing views (Run 07; the tile is
 unchanged since).
 
 .. list-table::
@@ -108,29 +108,29 @@ unchanged since).
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``core_clk`` to the top's 3,781 registers
-     - 404 to 439, mean 424
+   * - ``core_clk`` to the top's 3,784 registers
+     - 410 to 442, mean 428
      - not reported
-     - 251 to 286, mean 269
+     - 255 to 292, mean 272
    * - ``core_clk`` to the eight tile clock pins
-     - 201 to 212
+     - 206 to 216
      - not reported
-     - 127 to 133
+     - 130 to 137
    * - tile clock pin to the tile's registers, in the tile's Liberty
      - 181 to 208
      - 134 to 158
      - 108 to 131
    * - ``fabric_clk`` to the AHB slave's 72 registers
-     - 121 to 129
+     - 122 to 130
      - not reported
-     - 71 to 77
+     - 72 to 78
 
 The port budgets (see Port timing) count from the clock at the top's own
-registers, not from the clock pin. At SS that edge is about 424 ps after the edge at
+registers, not from the clock pin. At SS that edge is about 428 ps after the edge at
 ``core_clk``, so the chip's clock tree must reach the block's ``core_clk``
 pin that much earlier than the registers that talk to its ports, or the
 neighbours' budgets must allow for the difference. The same holds for
-``fabric_clk`` with about 128 ps.
+``fabric_clk`` with about 129 ps.
 
 Resets
 ------
@@ -390,7 +390,7 @@ inverting. The lengths are those of the routed netlists (Run 07).
    * - 16 to 18
      - ``core_clk``
      - top
-     - 1,260, 1,260 and 1,261
+     - 1,260, 1,260 and 1,264
    * - 19
      - ``fabric_clk``
      - top, AHB slave
@@ -400,7 +400,7 @@ inverting. The lengths are those of the routed netlists (Run 07).
 so every gated clock runs while it is high. ``test_mode`` holds the
 asynchronous clear of the core reset synchronizer in the fabric domain
 inactive. The two flops of that synchronizer are the only flops outside the
-chains, 27,843 scan flops in all. In functional operation both are held
+chains, 27,846 scan flops in all. In functional operation both are held
 low.
 
 The test protocol is as follows.
@@ -577,8 +577,9 @@ cycles. The activity comes from a run without cell delays, so glitch power
 is left out. The top counts each tile at the tile's own figure for the
 same workload, and in the partial run the six empty tiles at the idle
 figure. The block's figures rest on the tile's own run rather than on the
-tiles' activity inside the top, so they are estimates. All figures are
-from the clean-checkout ``make signoff`` of Run 11 (layout K, commit
+tiles' activity inside the top, so they are estimates. The next three
+tables come from the clean-checkout ``make signoff`` of Run 14 (commit
+d3adb36), and the breakdown further on from Run 11 (layout K, commit
 91b3342).
 
 The testbench prints what each workload did over its window. Full load is
@@ -621,68 +622,68 @@ cycle.
      - clock
      - of full load
    * - one tile, full load
-     - 6.546
-     - 4.008
-     - 2.439
+     - 6.513
+     - 3.992
+     - 2.420
      - 0.100
      - 1.034
      -
    * - one tile, idle
-     - 0.134
-     - 0.005
+     - 0.135
+     - 0.006
      - 0.007
      - 0.122
-     - 0.009
+     - 0.010
      -
    * - one tile, loaded in the partial run
-     - 5.396
-     - 3.505
-     - 1.787
+     - 5.415
+     - 3.513
+     - 1.798
      - 0.104
      - 1.034
      -
    * - top cells, full load
-     - 18.444
-     - 6.612
-     - 11.599
-     - 0.232
-     - 2.341
+     - 18.865
+     - 6.646
+     - 12.006
+     - 0.213
+     - 2.352
      -
    * - top cells, idle
-     - 4.492
-     - 2.050
-     - 2.174
-     - 0.268
-     - 1.216
+     - 4.512
+     - 2.064
+     - 2.203
+     - 0.246
+     - 1.222
      -
    * - top cells, partial
-     - 8.773
-     - 3.274
-     - 5.249
-     - 0.250
-     - 1.530
+     - 8.686
+     - 3.215
+     - 5.241
+     - 0.229
+     - 1.525
      -
    * - block, full load
-     - 70.813
+     - 70.966
      -
      -
      -
      -
      - 100%
    * - block, idle
-     - 5.568
+     - 5.588
      -
      -
      -
      -
      - 7.9% (limit 15%)
    * - block, partial (2 tiles loaded, 6 idle)
-     - 20.373
+     - 20.323
      -
      -
      -
      -
-     - 28.8% (limit 40%)
+     - 28.6% (limit 40%)
 
 Clock power is part of internal and switching power. Static drop comes
 from sign-off's IR check on the same runs, with ideal supplies at the bump
@@ -715,25 +716,25 @@ partial case from above. The block's drop is the sum of the two levels'.
      -
      -
    * - top, full load
-     - 1.65% (11.6 mV)
-     - 1.36% (9.5 mV)
+     - 1.39% (9.7 mV)
+     - 1.26% (8.8 mV)
      - 2.1%
      -
    * - top, idle
-     - 0.54%
-     - 0.43%
+     - 0.52%
+     - 0.42%
      -
      -
    * - top, all tiles loaded
-     - 0.87%
-     - 0.78%
+     - 0.93%
+     - 0.81%
      -
      -
    * - block, full load
-     - 1.83%
-     - 1.56%
+     - 1.57%
+     - 1.46%
      - 2.4%
-     - 2.29% and 1.95% (limit 3%)
+     - 1.96% and 1.83% (limit 3%)
 
 The top's worst cells at full load sit at the centre of the die. The VDD
 one is among the steering cells at the north edge of the spine, where
@@ -991,19 +992,21 @@ inside the block as well.
 Status
 ------
 
-Both levels pass their whole sign-off (Run 13): ``SIGNOFF PASS rs_tile``
-in one ``make signoff`` of a clean checkout at commit 664c5fc with
-``--record``, and ``SIGNOFF PASS duckweed_rs`` with the configuration of
-commit ec3999e on the same build. Flat timing across the hierarchy passes
-(SS setup +26.2 ps, SS hold +20.8 ps, FF hold +7.6 ps). Four of the
-project's own checks fail and stand in ``signoff/pending``: crosstalk
-timing, which finds every group of the top's paths and the tile's select
-and tag match short by 100 to 460 ps of setup with switching neighbours
-counted (see Crosstalk); the bound on glitches that neighbours throw onto
-quiet nets (1,096 top and 76 tile nets over the margin); the top's own
-power at full load, 20.042 mW against the 20.0 mW target; and the views
-check at the tile pins, where the tile's view misses flat timing by up to
-26.0 ps of hold and 31.7 ps of setup (see Agreement). The views agree with
-sign-off and the top's Liberty with flat timing at every port. Glitch
-power holds every power target. The scan enables of the AHB slave are not
+Both levels pass their whole sign-off (Run 14): ``SIGNOFF PASS rs_tile``
+and ``SIGNOFF PASS duckweed_rs`` in one ``make signoff`` of a clean
+checkout at commit d3adb36 with ``--record``. The top is release 1.2's
+routed top with the register handshake change made as an ECO, 12 cells
+added and nothing else moved but the last cell of one scan chain. Flat
+timing across the hierarchy passes (SS setup +26.6 ps, SS hold +20.8 ps,
+FF hold +6.2 ps). Three of the project's own checks fail and stand in
+``signoff/pending``: crosstalk timing, which finds every group of the
+top's paths and the tile's select and tag match short by 100 to 420 ps of
+setup with switching neighbours counted (see Crosstalk); the bound on
+glitches that neighbours throw onto quiet nets (1,055 top and 76 tile nets
+over the margin); and the views check at the tile pins, where the tile's
+view misses flat timing by up to 25.9 ps of hold and 77.9 ps of setup (see
+Agreement). The views agree with sign-off and the top's Liberty with flat
+timing at every port. The top's own cells draw 18.865 mW at full load and
+4.512 mW at idle, within the 20.0 and 5.0 mW of release 1.1. Glitch power
+holds every power target. The scan enables of the AHB slave are not
 timed in shift mode (see Scan and test).

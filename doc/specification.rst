@@ -1464,8 +1464,8 @@ also passes ``+period_ns=1.06667``.
    * - ``test=random +seed=2``
      - the same with a second seed
 
-At commit 77903eb all twelve runs pass in Verilator and in the four-state
-simulator.
+At commit d63ba51, on the frozen RTL with the handshake patch, all twelve
+runs pass in Verilator and in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -1566,8 +1566,13 @@ Neither changes what is seen at the ports. Later RTL changes need a reason
 from a report, a review or a failing test. A change that must leave a
 layout in place is made as an ECO on the frozen design, and any other is
 laid out again. One change has been made since the freeze, from a failing
-test: the register handshake's wait after a core reset (commit 77903eb,
-see Core reset), for which the top was laid out again (Run 13). The die outline of the frozen design, 264.816 by 315.360 um
+test: the register handshake's wait after a core reset (see Core reset).
+It is an ECO on release 1.2's routed top, so ``rtl/`` keeps the RTL of
+release 1.2 and the change stands in ``eco/handshake.patch``, which make
+applies to a copy for simulation, synthesis and sign-off. The script
+``flow/eco_handshake.tcl`` adds its 12 cells to the rebuilt routed top of
+release 1.2 and swaps the last cell of scan chain 18, and no other cell
+moves (Run 14). The die outline of the frozen design, 264.816 by 315.360 um
 (83,512 um2, aspect 1.191, see Die outline), joins the limits as the goal
 on die area.
 
@@ -1623,9 +1628,9 @@ Figures
      - Run 09
    * - scan chain lengths
      - 2,400, 1,200, under 100
-     - 16 tile chains of 1,499 and 1,500, three top chains of 1,260 or
-       1,261, and 70 on the fabric clock
-     - Run 07, scan shift simulation
+     - 16 tile chains of 1,499 and 1,500, three top chains of 1,260,
+       1,260 and 1,264, and 70 on the fabric clock
+     - Runs 07 and 14, scan shift simulation
    * - clock latency at SS
      - 340, 150, 60 ps
      - tile pins 234 to 244 ps, the tile's own tree 218 ps, the top's
